@@ -16,4 +16,10 @@ package atu_pkg;
   localparam int WORD_BITS   = 11;
   localparam int TAG_BITS    = 6;
 
+  // Sort-window entries per slice, which is also each slice's credit count
+  localparam int WINDOW_DEPTH = 16;
+
+  // Collector beats, the conflict-free load latency plus two
+  localparam int COLLECTOR_SLOTS = 8;
+
 endpackage

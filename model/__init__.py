@@ -1,0 +1,1 @@
+# ATU reference model package

@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it, and was then fixed. Rows R1 to R11 come from the first review, and rows
+C1 to C4 from a second review of the ordering and port rules. The last column
+names the testbench runs that cover each case, and ``make model`` for the
+model checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 9 13
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - R1
+     - A warp's 32 lanes each add 1.0 to one word. A group read memory as it
+       left the window but chose its operand five cycles later, when the
+       result register could hold another word's sum, so older quad sums were
+       lost (12.0 written instead of 32.0) and the result changed with
+       unrelated traffic.
+     - high
+     - Every operation reads one edge after issue and writes at one fixed
+       later edge. Stage one takes the newest older value of its word from
+       the result register or a record of the writes that landed after its
+       read.
+     - fixed in the plan
+     - spacing, counterexamples, ``make model``
+   * - R2
+     - With one slot register per lane, a registered ``req_ready`` could not
+       know that this cycle's request would leave, so each lane took a
+       request every other cycle and conflict-free traffic ran at four per
+       cycle.
+     - high
+     - Two entries per lane slot, with ready meaning at most one entry held
+       after the edge.
+     - fixed in the plan
+     - workload (lane operations per cycle)
+   * - R3
+     - A station took a packet with hop count zero and passed it on still at
+       zero, so every later station took it too. A read of station 10 on a
+       96-station ring came back with station 95's identity.
+     - high
+     - Every station decrements every packet, a taken packet leaves at 127,
+       and a ring has at most 127 stations.
+     - fixed in the plan
+     - ring
+   * - R4
+     - Lanes 28 to 31 of one instruction and lanes 0 to 3 of the next, all
+       adding to one word, could share a beat. Lowest lane first then added
+       the younger instruction first, while a split beat did not, and the
+       stored values differed by a rounding.
+     - high
+     - The LSU contract puts one instruction in a beat, with the age counting
+       issue order modulo 64 and at most 32 instructions in flight.
+     - fixed in the plan
+     - determinism, and the contract assertions in every run
+   * - R5
+     - Stores wrote one cycle after issue and adds eight, so stores behind a
+       run of adds to one macro waited for the write port, and the cluster
+       fell to about 5.6 operations per cycle.
+     - medium
+     - Stores go down a delay line to the adds' write time, so each issue
+       slot owns one read and one write.
+     - fixed in the plan
+     - workload (adds then stores to one macro in every bank)
+   * - R6
+     - A collector of eight slots fell to 7.1 loads per cycle once a spare
+       register lengthened the load latency. The longer credit loop, with a
+       window of 8 and the four-credit rule, starved a stream of lone first
+       adds to 5 to 6.7 per cycle.
+     - medium
+     - The collector holds the load latency plus two beats. ``WINDOW_DEPTH``
+       is at least the credits in flight plus four, so 10 to 24 is usable.
+     - fixed in the plan
+     - loads, and workload in the credit ECO revision
+   * - R7
+     - Synchronizers on the resets made the ports follow ``rst_n`` by two or
+       three edges, so a load just after reset was lost or not, and a ring
+       packet in the first cycle after ``ring_rst_n`` rose was taken or
+       dropped at random.
+     - medium
+     - Both resets arrive synchronous to their clocks, are registered once
+       and timed as inputs. The interface specification gives the edge count
+       for every port.
+     - fixed in the plan
+     - core_reset, ring_reset
+   * - R8
+     - A core reset returned the publish toggle to zero, so after an even
+       number of snapshots the ring showed old counters with core-in-reset
+       clear. After a ring reset with the core idle, nothing was published
+       again.
+     - medium
+     - A synchronized copy of the core reset clears the ring-side snapshot and
+       sets core-in-reset, and the core publishes every 32 cycles, so the
+       counters are fresh within a stated bound after either reset.
+     - fixed in the plan
+     - core_reset, ring_reset
+   * - R9
+     - The credit ECO told a new instruction by a change of age. That
+       missed two instructions of a warp with one age and an age that wrapped
+       64 instructions later, and cost 48 flops with their comparators.
+     - medium
+     - The first add of an instruction to each bank is marked at acceptance,
+       with one flag per bank that a beat with a new age clears.
+     - fixed in the plan
+     - workload in the credit ECO revision, and the ECO's added cells
+       against 300
+   * - R10
+     - The 614 um from the northeast pin to slices 0 and 4 takes about 314 ps
+       with RVT buffers, over the trunk's 300 ps (259 ps with LVT, 226 ps
+       with SLVT).
+     - low
+     - The trunk uses LVT buffers on M6 and M7 with a non-default rule.
+     - fixed in the plan
+     - insertion and skew check at both levels after clock tree synthesis
+   * - R11
+     - The macro's Liberty charges 1.345 pJ for each edge of ``rclk`` and
+       ``wclk``, about 4.6 mW for a free-running macro on top of the 1.2 mW
+       that power analysis adds.
+     - low
+     - Each macro's read and write clocks are gated by their own enables.
+     - fixed in the plan
+     - slice sign-off power and IR drop (0.5%)
+   * - C1
+     - An add could miss or overtake an older store to its word. A store
+       issued at edge 0 writes at 8, and an add issued at 1 read the old
+       value. In add, store, add to one word, the store overwrote the second
+       add.
+     - high
+     - An add group issues only after every older operation to its word has
+       issued, and at least three issue slots after a store or add group to
+       its word, so every older write is in the result register, the write
+       record or memory.
+     - fixed in the plan
+     - store_add, spacing, counterexamples, ``make model``
+   * - C2
+     - The LSU cannot use a same-cycle ready within the port budgets. With a
+       ready per lane, an LSU acting on a registered ready could split a beat
+       and change the shape of a quad.
+     - high
+     - All eight ``req_ready`` flops carry one condition, and the LSU holds
+       valid whatever ready is, so a beat is accepted whole.
+     - fixed in the plan
+     - workload, determinism, and the contract assertions in every run
+   * - C3
+     - The contract let the beats of two instructions interleave, which made
+       float results depend on timing.
+     - high
+     - The contract requires every beat of an instruction before the first
+       beat of the next, in age order, and the testbench asserts it.
+     - fixed in the plan
+     - determinism, random, and the contract assertions in every run
+   * - C4
+     - Stores to one word ran at one per eight cycles, because a store waited
+       for an older store to that word to write.
+     - medium
+     - A store issues once every older operation to its word has issued. The
+       fixed write time keeps the writes in order.
+     - fixed in the plan
+     - store_add, workload

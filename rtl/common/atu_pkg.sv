@@ -17,7 +17,7 @@ package atu_pkg;
   localparam int TAG_BITS    = 6;
 
   // Sort-window entries per slice, which is also each slice's credit count
-  localparam int WINDOW_DEPTH = 16;
+  localparam int WINDOW_DEPTH = 24;
 
   // Collector beats, the conflict-free load latency plus two
   localparam int COLLECTOR_SLOTS = 8;

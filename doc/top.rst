@@ -1,0 +1,584 @@
+==========================
+ATU top micro-architecture
+==========================
+
+The top takes beats of up to eight lane requests from the LSU, sends each
+request to the slice of its bank in (age, lane) order, collects load data back
+into beats, and runs the ring station. All of its logic sits in the spine
+between the two slice rows. The slot registers, the arbiter and the collector
+are placed near the middle of the spine, close to the lane request and load
+return pins, and each slice's crossbar and return registers are placed
+opposite that slice's pins. The ring station sits at the west end of the spine
+beside the ring pins, and it is the only logic on ``ring_clk``.
+
+The behaviour at the ports, including the LSU contract and the reset edge
+counts, is given in "ATU interface". This document explains
+how the top produces it.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Contents
+   * - ``atu_req_port``
+     - Two beat slots of eight lane entries, the eight ``req_ready`` flops,
+       and the request counters and error events for the ring
+   * - ``atu_arbiter``
+     - Beat order, one grant per slice and cycle, the credit counters, and
+       the quad tagger on the incoming beat
+   * - ``atu_req_xbar``
+     - For each slice a one-hot multiplexer over the sixteen lane entries and
+       the register that drives the slice's ``sreq_`` pins
+   * - ``atu_ret_xbar``
+     - For each slice the register that takes ``sret_valid``, ``sret_data``,
+       ``sret_tag`` and ``sret_credit``
+   * - ``atu_ret_collect``
+     - ``COLLECTOR_SLOTS`` (8) beat slots for load data and the ``ret_``
+       output flops
+   * - ``atu_ring``
+     - Snapshot of the counters on ``clk``, the ring station on ``ring_clk``
+       and the crossings between them
+   * - ``atu_top``
+     - The units above, the two reset registers ``rst_q`` and ``ring_rst_q``,
+       and the slices ``u_slice0`` to ``u_slice7``
+
+Slice ``s`` serves bank ``s``, which is byte address bits [4:2].
+
+
+Request port
+============
+
+Beat slots
+----------
+
+The port has two beat slots, and each holds a whole beat: one entry for each
+of the eight lane slots. Each lane slot therefore holds up to two entries,
+one in each beat slot. An entry keeps what the slice will need and nothing of
+the request that is used only at acceptance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Bits
+     - Source
+   * - op
+     - 2
+     - ``req_op[1:0]``, meaningful only for the legal codes 0 to 2
+   * - bank
+     - 3
+     - ``req_addr[4:2]``
+   * - word
+     - 11
+     - ``req_addr[15:5]``
+   * - data
+     - 32
+     - ``req_data``
+   * - leaf
+     - 2
+     - ``req_lane[1:0]``
+   * - leaves, last
+     - 4, 1
+     - the quad tagger
+   * - pending
+     - 1
+     - set at acceptance for a legal op, cleared when the entry is sent
+
+Each beat slot also keeps the collector slot that its beat took (3 bits).
+The age is used only at acceptance, for the age check, and the lane number
+only for the quad tagger and the leaf.
+
+A beat slot is free when none of its entries is pending. The free slot (slot
+0 when both are free) loads the whole request bus at each edge through its
+clock gate, whether or not a beat is accepted, and only the pending bits
+record an acceptance. The clock gate's enable and the slot choice come from
+flops, so the request inputs reach the entry flops without logic in between.
+An illegal op is written like any other entry but does not become pending,
+so it is not sent.
+
+The ready rule
+--------------
+
+The eight ``req_ready`` flops load the same value at each edge:
+
+    ready = ``rst_n`` and ``rst_q`` and (at most one beat is held after this
+    edge) and (the collector has a free slot for the next beat after this
+    edge)
+
+where a beat is held while any of its entries is pending, and a collector
+slot is taken at the acceptance of a beat that holds at least one load. A
+``req_ready`` loaded at edge k lets a beat be accepted at edge k+1, so the
+rule guarantees a free beat slot and, for a beat with loads, a free collector
+slot at that edge.
+
+Whether a beat is accepted at this edge depends on ``req_valid`` and
+``req_op``, which arrive 530 ps into the cycle. Everything else is known from
+flops, so both outcomes are prepared and the late inputs only select one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - This edge
+     - Condition for ready
+   * - accepts a beat
+     - both beat slots empty after the edge, apart from the new beat
+   * - accepts no beat
+     - at least one beat slot empty after the edge
+   * - accepts a beat with loads
+     - at least two collector slots free after this edge's release
+   * - accepts no beat with loads
+     - at least one collector slot free after this edge's release
+
+A beat empties at an edge when every slice that holds one of its entries
+grants it in the cycle before, and no slice holds two. The arbiter computes
+this (``beat_done``) from the requests rather than from the grants, because
+the grants fan out across the whole crossbar, and an assertion checks that
+the two agree.
+
+On conflict-free traffic ready stays high. A beat accepted at edge k is sent
+whole in the next cycle, so after edge k+1 only the beat accepted at k+1 is
+held, and the following beat is accepted at edge k+2. A bank conflict inside
+a beat costs acceptance cycles. For example, a beat A with two lanes on
+bank 3 is accepted at edge 0, and beat B at edge 1, since ready was decided
+while the port was empty. A still holds one entry after edge 1, so ready
+loaded at edge 1 is low. Both beats empty in the cycle after edge 1, ready
+rises at edge 2, and the next beat is accepted at edge 3.
+
+A beat whose valid slots are all illegal ops counts as held for the ready
+decision of its edge, which can cost one cycle but cannot overfill the
+port.
+
+Counters and events
+-------------------
+
+The accepted lanes of each op (load, store, add) are registered at
+acceptance and added to three 32-bit counters at the next edge. Illegal ops
+are not counted. Two event flops are set for one cycle at the acceptance of
+a beat with an illegal op (codes 3 to 7) or with valid slots of different
+ages. The age check looks at each age bit across the valid slots, which
+takes one OR of ones and one of zeros per bit instead of comparing slot
+pairs.
+
+
+Arbiter
+=======
+
+Beat order
+----------
+
+One flop names the beat slot that holds the older beat. It moves to the other
+slot when the older beat has left. A new beat always goes to a free slot, so
+when both slots hold beats the named one is the older, and when one holds a
+beat the flop points at it.
+
+Grant
+-----
+
+For each slice and cycle the arbiter sends at most one entry:
+
+#. Only entries whose bank is the slice are candidates.
+#. The older beat goes first. The younger beat's entries are candidates only
+   when the older beat has none for this slice.
+#. Within the chosen beat, the lowest lane slot goes first. Lane numbers rise
+   with the slot index, so this is the lowest lane.
+#. The entry is sent only when the slice's credit rule allows it. Otherwise
+   the slice sends nothing this cycle, and no younger entry may pass.
+
+Each slice therefore receives its requests in beat order and, within a
+beat, in lane order, which is (age, lane) order. The lowest candidate of each
+beat is found in parallel, and the choice between the beats comes last.
+
+For example, beat A holds loads on slot 1 (bank 3), slot 2 (bank 3) and
+slot 4 (bank 5), and beat B, accepted one edge later, holds a store on slot 0
+(bank 3) and an add on slot 6 (bank 2). In the first cycle with both beats
+held, slice 3 takes A's slot 2 (A's slot 1 went in the cycle before), slice 2
+takes B's slot 6, and slice 5 has nothing left. B's store to bank 3 waits one
+more cycle, behind A.
+
+Credits
+-------
+
+Each slice has a credit counter of free entries in its sort window. It is
+reset to ``WINDOW_DEPTH`` (16), is decremented by each send and is incremented
+by the slice's ``sret_credit`` after one register in the spine. In the base
+revision a send needs one credit. The rule is one small block (``credit_ok``),
+used by the grant and by ``beat_done``. The credit ECO marks the first add of
+an instruction to each bank at acceptance, with one flag per bank that a beat
+with a new age clears, stores the mark in the entry, and makes the block ask
+for four credits for a marked entry. The counters, the grant order and the
+ready rule stay as they are.
+
+Quad tagger
+-----------
+
+The tagger works on the incoming beat, before it is stored. Two adds belong to
+one quad group when they are valid, are in one aligned quad (same
+``req_lane[4:2]``) and hit one word (same ``req_addr[15:2]``). Each add gets
+the set of leaves (``req_lane[1:0]``) of its group, its own included, and the
+add in the highest slot of the group is marked last. Lanes rise with the slot
+index, so that is the highest leaf, and it is also the leaf that reaches the
+slice last. The compare is symmetric, so every leaf of a group carries the
+same set.
+
+.. list-table:: Example beat, one slot per lane
+   :header-rows: 1
+
+   * - Lane
+     - Request
+     - Leaves
+     - Last
+   * - 0
+     - add to 0x0100
+     - 1011
+     - no
+   * - 1
+     - add to 0x0100
+     - 1011
+     - no
+   * - 2
+     - add to 0x0104
+     - 0100
+     - yes
+   * - 3
+     - add to 0x0100
+     - 1011
+     - yes
+   * - 5
+     - add to 0x0100
+     - 0010
+     - yes, another quad
+
+Leaves are written with leaf 3 on the left.
+
+
+Request crossbar
+================
+
+Each slice has a one-hot multiplexer over the sixteen entries (eight lane
+slots in each of two beat slots) and a register in the spine opposite its
+pins. The ``sreq_`` outputs come straight from that register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Slice port
+     - Value
+   * - ``sreq_valid``
+     - a grant this cycle, reset by ``rst_q``
+   * - ``sreq_op``
+     - 0 load, 1 store, 2 add
+   * - ``sreq_word``
+     - ``req_addr[15:5]``
+   * - ``sreq_data``
+     - ``req_data``
+   * - ``sreq_tag``
+     - {collector slot of the beat, lane slot}
+   * - ``sreq_leaf``, ``sreq_leaves``, ``sreq_last``
+     - the entry's leaf and the tagger's marks
+
+The payload register loads at each edge, and it holds zero in a cycle
+without a grant.
+
+
+Load path
+=========
+
+A conflict-free load accepted at edge 0 moves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Where the load is
+   * - 0
+     - Entry in a beat slot, and a collector slot taken for its beat
+   * - 1
+     - Crossbar register (``sreq_``), granted in the cycle before. The credit
+       counter drops at the same edge.
+   * - 2
+     - Slice input register, from which the window can issue at once
+   * - 3
+     - Slice issue register. The SRAM samples the read address.
+   * - 4
+     - Slice output register (``sret_``)
+   * - 5
+     - Return register in the spine
+   * - 6
+     - ``ret_valid`` and ``ret_data`` flops. The data of the last load of a
+       beat goes from the return register straight into ``ret_data``.
+
+``ret_valid`` is therefore seen high at edge 7, a latency of 6 against the
+bound of 8.
+
+
+Credit loop
+===========
+
+A credit leaves the counter with a send and comes back when the slice frees
+the window entry. With the slice as built, an entry that issues from the
+input register is freed at the same edge as its issue register loads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Credit
+   * - t
+     - Send: the counter drops and the crossbar register loads
+   * - t+1
+     - Slice input register
+   * - t+2
+     - Slice issue register and ``sret_credit`` flop
+   * - t+3
+     - ``sret_credit`` register in the spine
+   * - t+4
+     - Counter rises, and the credit can pay for a send at edge t+5
+
+At one send per cycle a slice therefore has 4 credits in flight, and its
+counter stays at ``WINDOW_DEPTH`` - 4. The base rule needs one credit left,
+so a slice runs at full rate from a depth of 5. The credit ECO must still find
+four credits for a lone first add at full rate, so ``WINDOW_DEPTH`` must be
+at least 4 + 4 = 8. A spare register on each crossbar path adds one credit in
+flight per direction, which gives 6 + 4 = 10, the lower end of the usable
+range. A window whose entries wait longer only lowers the counter further,
+which is the back pressure the credits exist for.
+
+
+Return collector
+================
+
+The collector has ``COLLECTOR_SLOTS`` (8) beat slots used as a ring, with a
+head (oldest beat), a tail (next free slot) and a count. A slot holds, for
+each lane slot, a load flag, a waiting flag and 32 bits of data.
+
+* Allocation. At each edge the free slot at the tail loads the accepted
+  load lanes of the request bus into its load and waiting flags. These are
+  zero unless a beat with loads is accepted, in which case the tail and the
+  count advance. The tail index is written into the beat slot of the port and
+  travels with each of its loads in ``sreq_tag[5:3]``.
+* Returns. Each return register carries a tag {collector slot, lane slot}.
+  A return clears the waiting flag of its lane and loads the lane's data
+  register through a clock gate of its own. There is no back
+  pressure, and up to eight returns land in one cycle, for any slots.
+* Release. The head beat is released in the cycle in which no load lane of it
+  is waiting any more, counting the returns of that cycle. Its data goes into
+  the ``ret_data`` flops, with zero in each lane that was not a load, and
+  ``ret_valid`` loads 1. Returns of the release cycle take the bypass from the
+  return registers. ``ret_data`` holds its value while ``ret_valid`` is low.
+
+The returns for the head slot are decoded apart from the full tag match,
+because they feed the ready rule through the count.
+
+A slot freed at edge L can take a new beat at edge L+1, because the ready
+rule counts the release of the edge. At one load beat per cycle and a load
+latency of 6, six slots are in use after each edge, so a seventh is always
+free. The eight slots cover one more cycle of latency, for example a spare
+register on a crossbar path, without a wider tag.
+
+
+Ring station
+============
+
+Packets
+-------
+
+The station forwards each packet through one ``ring_clk`` register. It
+decrements the hop count of all packets modulo 128 and takes the packet
+whose hop count arrives as zero, so a taken packet leaves with 127. A taken
+read replaces the data with the register value, and a taken write to
+``error_clear`` clears the sticky flags named by data bits 3 and 2. The
+register map is given in "ATU interface" (section "Register ring"). A
+packet is taken or forwarded only while both ``ring_rst_n`` and
+``ring_rst_q`` are high, and ``ring_out_valid`` loads ``ring_rst_n`` and
+``ring_rst_q`` and ``ring_in_valid``.
+
+Snapshot
+--------
+
+The counters live on ``clk``. A 5-bit timer publishes a snapshot every 32
+core cycles: the three counters, the idle bit, and for each error whether its
+event was seen since the last snapshot. The snapshot flops load through a
+clock gate at the publish edge, and a toggle flips at the same edge. The
+snapshot flops have no reset, so they change only together with the toggle,
+and a core reset cannot change them under the ring's copy.
+
+The idle bit is sampled at the publish edge. It is high when no beat is held
+in the port, no collector slot is in use, and every credit counter is back at
+``WINDOW_DEPTH``. That covers all requests in the top and in the slices'
+windows. Writes of operations that have left the window can still be in a
+slice pipeline for up to nine cycles after that.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Signal
+     - Crossing
+     - Ring side
+   * - toggle
+     - ``atu_sync``, never reset
+     - An edge flop after the synchronizer. A change copies the snapshot
+       while the core is out of reset.
+   * - ``rst_q``
+     - ``atu_sync``, reset by ``ring_rst_q``
+     - ``core_running``. While it is low the copies of the counters and of
+       idle read zero, and status bit 0 (``core_in_reset``) reads 1.
+   * - snapshot (99 bits)
+     - held data, no synchronizer
+     - copied when the synchronized toggle changes
+
+These are the only synchronizers in the top, and both are ``atu_sync``
+instances. The copy is taken at least two ring edges after the toggle
+changed, and the next change of the snapshot comes 32 core cycles (37.6 ns)
+later, so the held data is stable whenever it is copied.
+
+The toggle synchronizer keeps running through a ring reset. Were it reset,
+the first edge after the release could take a stale toggle for a new one and
+copy a snapshot that is changing. A core reset clears the toggle, which looks
+like a new snapshot to the ring. ``rst_q`` falls one core cycle before the
+toggle is cleared, so the synchronized reset masks that copy.
+
+The sticky flags live on the ring side. A copy sets a flag when its snapshot
+reports the error, a write to ``error_clear`` clears it, and a set wins over a
+clear in the same cycle. A ring reset clears the flags, and a core reset does
+not.
+
+Freshness
+---------
+
+A copy lands at most three ring edges (15 ns) after the toggle changes: two
+edges through the synchronizer and one for the copy, or one more when the
+first sample catches the toggle as it changes. From that:
+
+* A counter value read at any time is at most 2 core cycles + 37.6 + 15 =
+  55 ns old, because a counter trails acceptance by two core edges.
+* A sticky flag is set at most 37.6 + 15 = 53 ns after the offending beat's
+  acceptance, except that an error in the last 32 cycles before a core reset
+  is dropped with the core's event flops.
+* After a core reset the first snapshot is published 32 core cycles after
+  the release and lands within 53 ns, well after the synchronized reset has
+  risen (at most 15 ns).
+* After a ring reset the copies read zero and ``core_in_reset`` reads 1 until
+  the reset synchronizer has filled, two ring edges after the release.
+  Snapshots keep coming every 37.6 ns, and the first one that lands after
+  that does so within 53 ns of the release.
+
+All of these lie inside the 12 ring cycles (60 ns) that "ATU interface"
+gives (section "Snapshots").
+
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` arrive synchronous to their clocks and are
+registered once in ``atu_top`` as ``rst_q`` and ``ring_rst_q``. The registered
+resets fan out as timed signals, and each slice gets ``rst_q`` on its
+``rst_n`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Flops
+     - Reset
+   * - ``req_ready`` (8)
+     - loads ``rst_n`` and ``rst_q`` and the ready rule, so it loads 0 at edges
+       R to X and can load 1 at X+1
+   * - ``ret_valid``
+     - loads ``rst_n`` and ``rst_q`` and the release
+   * - pending bits, beat order, credit counters, collector head, tail,
+       count and waiting flags, ``sreq_valid``, return valid and credit
+       registers, request counters and event flops, publish timer, toggle
+       and seen flags
+     - synchronous reset while ``rst_q`` is low, so they hold their reset
+       values after edges R+1 to X
+   * - slices
+     - ``rst_q``
+   * - ``ring_out_valid``
+     - loads ``ring_rst_n`` and ``ring_rst_q`` and ``ring_in_valid``
+   * - counter and idle copies, sticky flags, the ``rst_q`` synchronizer
+     - synchronous reset while ``ring_rst_q`` is low
+   * - toggle synchronizer and its edge flop
+     - none, they follow the toggle through a ring reset
+   * - entries, crossbar and return payload, collector data and load flags,
+       ``ret_data``, snapshot, ``ring_out_data``
+     - none, each use is qualified by a valid, pending or waiting bit
+
+The payload flops carry no reset because nothing reads them before a valid
+bit that does. A request accepted at edge R is lost at edge R+1, which the
+interface allows for requests accepted at R or before.
+
+
+Clock gates and scan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Gate
+     - Enable
+     - Flops behind it
+   * - one for each beat slot
+     - the slot is the write slot
+     - 443 (8 x 55 entry bits and 3 for the collector slot)
+   * - one for each collector slot and lane (64)
+     - a return for that slot and lane
+     - 32
+   * - ``ret_data``
+     - release
+     - 256
+   * - snapshot
+     - publish
+     - 99
+
+Each gate is an ``atu_clock_gate``, and ``scan_en`` drives the test enable of
+all of them and goes to the eight slices. ``scan_out`` is tied to zero and ``scan_in``
+is unused in the RTL, because the chains are stitched after synthesis: core
+chain k through slice k and part of the top's ``clk`` flops, chain 8 through
+the ring station and the ring side of the crossings. Synthesis must keep the
+eight ``req_ready`` flops, which hold the same value, as eight flops next to
+their pins.
+
+
+Timing
+======
+
+Every output comes straight from a flop: ``req_ready``, ``ret_valid``,
+``ret_data`` and ``ring_out_*``.
+
+The lane request inputs arrive 530 ps into the cycle and leave about 600 ps.
+They reach the entry flops directly, and otherwise feed short logic: the
+pending bits, the acceptance select of the ready rule, the load lanes of the
+collector's tail slot, the count, the op masks and the two event flops. The
+longest input path is the quad tagger, a 14-bit address compare and a 3-bit
+lane compare followed by an OR over the slots.
+
+The latest internal paths start at the slot registers: the grant through the
+crossbar multiplexer into the slice registers, and ``beat_done`` into the
+ready flops. Both are single-cycle by the load latency, which fixes the grant
+and the crossbar register at edge 1. The crossbar registers stand opposite
+their slices' pins, up to about 270 um from the slot registers, so the
+multiplexer output crosses half of the spine. Should placement not close that
+path, the spare register on the crossbar path (one more cycle of latency and
+one more credit in flight) is the planned fallback.
+
+A trial synthesis of the top alone at the SS corner met 1,176 ps, and also
+met 1,000 ps with the same port budgets, by the estimate of the layout. It
+gave about 24,300 cells. The collector takes about 15,400 of them: its 64 lane
+registers of 32 bits can each be loaded from any of the eight return
+registers, which is a write multiplexer of eight inputs for each of its 2,048
+bits.

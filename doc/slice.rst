@@ -365,13 +365,14 @@ or later. The writes that matter are therefore those landing at the six edges
 E+1 to E+6, which is what ``atu_accumulate`` covers with ``RECORD_DEPTH`` of
 6 (``GROUP_DELAY + 1``): the live write port (landing at E+6) and the
 registered writes of the five cycles before it (landing at E+1 to E+5). It
-takes the newest match, and memory when none matches. The result register
-shows the same write as the write port when the operation three slots ahead
-is a group, and either gives the value.
+takes the newest match, and memory when none matches. The result register is
+not a source of its own. When the operation three slots ahead is a group, its
+result is on the write port in exactly the cycle of our stage one, so the port
+already gives that value.
 
 Two cases show the spacing at its limit. A group at 3 after a group at 0 on
-the same word finds the first result in the result register at 8, which is
-also on the write port in the cycle of its stage one. A group at 3 after a
+the same word finds the first result on the write port, straight from the
+result register, in the cycle of its stage one. A group at 3 after a
 store at 0 finds the store data on the write port in the same cycle, one edge
 before it lands. A store to the word at 1 or 2 holds the group until 4 or 5,
 so the slice keeps one spacing rule for stores and groups alike.

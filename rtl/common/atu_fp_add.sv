@@ -4,11 +4,8 @@
 // register. Denormals are taken and given as zero of their sign.
 module atu_fp_add (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        in_valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
-  output logic        out_valid,
   output logic [31:0] sum
 );
 
@@ -17,7 +14,6 @@ module atu_fp_add (
   fp_aligned_t aligned;
   fp_sum_t     partial;
   fp_sum_t     partial_q;
-  logic        partial_valid_q;
 
   // Align and add
   always_comb begin
@@ -26,26 +22,10 @@ module atu_fp_add (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      partial_valid_q <= 1'b0;
-    end else begin
-      partial_valid_q <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     partial_q <= partial;
   end
 
   // Normalize and round
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= partial_valid_q;
-    end
-  end
-
   always_ff @(posedge clk) begin
     sum <= fp_round(partial_q);
   end

@@ -1,40 +1,32 @@
-// Accumulate loop of the slice. Each quad sum is added to the newest value of
-// its word in three stages: operand select and alignment, significand add with
-// leading-zero anticipation, then normalization and rounding into the result
-// register that the slice writes to the bank. A result is back at the operand
-// select for the group three cycles behind, so one word retires a group every
-// three cycles while other words' groups fill the slots in between.
-//
-// The record covers the write shown on write_* in the group's stage-one cycle,
-// which the bank takes at the edge that ends that cycle, and the writes shown
-// in the RECORD_DEPTH-1 cycles before it. RECORD_DEPTH therefore counts the
-// edges from the group's bank read, whose own write the read misses, to the
-// end of its stage one, which makes five when the read is one edge after issue
-// and stage one ends five edges after issue. Every older writer of the word is
-// then in the record or already in grp_mem, and when the op three slots ahead
-// is an add the result register shows the same write as write_*.
+// We add each quad sum to the newest value of its word in three stages: operand
+// select and alignment, significand add, and normalization and rounding into the
+// result register that the slice writes to the bank. A group issued at edge E reads
+// the bank at E+1 and ends stage one at E+6, so its operand is the write on write_*
+// in that cycle (landing at E+6), else the newest write shown in the five cycles
+// before (landing at E+1 to E+5), else grp_mem. That misses nothing, because every op
+// writes at E+9, a group issues at least three slots after any older store or group
+// of its word, and a younger store waits for the group and lands at E+10 or later.
+// The group three slots ahead has its result on write_* in that same cycle, so the
+// result register is not a source of its own.
 module atu_accumulate #(
-  parameter int RECORD_DEPTH = 5
+  parameter int RECORD_DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        grp_valid,
   input  logic [10:0] grp_word,
   input  logic [31:0] grp_sum,
   input  logic [31:0] grp_mem,
   input  logic        write_valid,
   input  logic [10:0] write_word,
   input  logic [31:0] write_data,
-  output logic        result_valid,
-  output logic [10:0] result_word,
   output logic [31:0] result_data
 );
 
   import atu_fp_pkg::*;
 
-  // Sources ahead of memory, newest first: the result register, the write
-  // port, then the registered record positions
-  localparam int SOURCES = RECORD_DEPTH + 1;
+  // Sources ahead of memory, newest first: the write port, then the registered
+  // record positions
+  localparam int SOURCES = RECORD_DEPTH;
 
   logic        history_valid [RECORD_DEPTH-1];
   logic [10:0] history_word [RECORD_DEPTH-1];
@@ -48,13 +40,9 @@ module atu_accumulate #(
   logic [31:0] operand;
   fp_aligned_t aligned;
 
-  logic        align_valid_q;
-  logic [10:0] align_word_q;
   fp_aligned_t aligned_q;
 
   fp_sum_t     partial;
-  logic        sum_valid_q;
-  logic [10:0] sum_word_q;
   fp_sum_t     partial_q;
 
   // Record of landed writes
@@ -82,16 +70,13 @@ module atu_accumulate #(
 
   // Stage 1: operand select
   always_comb begin
-    source_valid[0] = result_valid;
-    source_word[0] = result_word;
-    source_data[0] = result_data;
-    source_valid[1] = write_valid;
-    source_word[1] = write_word;
-    source_data[1] = write_data;
+    source_valid[0] = write_valid;
+    source_word[0] = write_word;
+    source_data[0] = write_data;
     for (int k = 0; k < RECORD_DEPTH - 1; k++) begin
-      source_valid[k+2] = history_valid[k];
-      source_word[k+2] = history_word[k];
-      source_data[k+2] = history_data[k];
+      source_valid[k+1] = history_valid[k];
+      source_word[k+1] = history_word[k];
+      source_data[k+1] = history_data[k];
     end
   end
 
@@ -124,15 +109,6 @@ module atu_accumulate #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      align_valid_q <= 1'b0;
-    end else begin
-      align_valid_q <= grp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    align_word_q <= grp_word;
     aligned_q <= aligned;
   end
 
@@ -142,29 +118,11 @@ module atu_accumulate #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid_q <= 1'b0;
-    end else begin
-      sum_valid_q <= align_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sum_word_q <= align_word_q;
     partial_q <= partial;
   end
 
   // Stage 3: normalize and round into the result register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else begin
-      result_valid <= sum_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    result_word <= sum_word_q;
     result_data <= fp_round(partial_q);
   end
 

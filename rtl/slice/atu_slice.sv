@@ -69,7 +69,6 @@ module atu_slice (
   logic [WRITE_DELAY-1:1][10:0] pending_word;
   logic [WRITE_DELAY-1:2][31:0] line_data;
 
-  logic        tree_valid;
   logic [31:0] tree_sum;
 
   logic        write_valid;
@@ -78,8 +77,6 @@ module atu_slice (
 
   // The op pipeline carries the same word and valid as the result register.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic        result_valid;
-  logic [10:0] result_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] result_data;
 
@@ -182,11 +179,8 @@ module atu_slice (
   // Quad sum
   atu_quad_tree u_tree (
     .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (issue_add),
     .present   (issue_present),
     .leaf_data (issue_operand),
-    .out_valid (tree_valid),
     .sum       (tree_sum)
   );
 
@@ -196,15 +190,12 @@ module atu_slice (
   ) u_accumulate (
     .clk          (clk),
     .rst_n        (rst_n),
-    .grp_valid    (tree_valid),
     .grp_word     (stage_word[GROUP_DELAY]),
     .grp_sum      (tree_sum),
     .grp_mem      (line_data[GROUP_DELAY]),
     .write_valid  (write_valid),
     .write_word   (write_word),
     .write_data   (write_data),
-    .result_valid (result_valid),
-    .result_word  (result_word),
     .result_data  (result_data)
   );
 

@@ -8,12 +8,17 @@ module atu_fp_unit_tb;
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] ADD = 2'd2;
 
-  // Operand sources of a group, by the distance to its word's last writer
-  localparam int SOURCE_RESULT = 0;
-  localparam int SOURCE_PORT = 1;
-  localparam int SOURCE_MEMORY = 6;
-  localparam int SOURCE_DOUBLE = 7;
-  localparam int SOURCES = 8;
+  // Operand sources of a group, by the distance to its word's last writer.
+  // The write port shows the writer three slots ahead and record position k
+  // the one 3+k slots ahead, so memory serves from MEMORY_DISTANCE on.
+  localparam int SOURCE_PORT_STORE = 0;
+  localparam int SOURCE_PORT_GROUP = 1;
+  localparam int SOURCE_RECORD = 2;
+  localparam int RECORD_POSITIONS = 5;
+  localparam int SOURCE_MEMORY = SOURCE_RECORD + RECORD_POSITIONS;
+  localparam int MEMORY_DISTANCE = 4 + RECORD_POSITIONS;
+  localparam int SOURCE_DOUBLE = SOURCE_MEMORY + 1;
+  localparam int SOURCES = SOURCE_DOUBLE + 1;
 
   typedef struct packed {
     logic [1:0]  op;
@@ -128,13 +133,23 @@ module atu_fp_unit_tb;
 
   atu_fp_add u_fp_add (
     .clk       (clk),
-    .rst_n     (rst_n),
-    .in_valid  (fp_in_valid),
     .a         (fp_a),
     .b         (fp_b),
-    .out_valid (fp_out_valid),
     .sum       (fp_sum)
   );
+
+  // The adder carries no valid, so the bench follows its two stages itself
+  logic [1:0] fp_valid_line;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fp_valid_line <= '0;
+    end else begin
+      fp_valid_line <= {fp_valid_line[0], fp_in_valid};
+    end
+  end
+
+  assign fp_out_valid = fp_valid_line[1];
 
   int     fp_next = 0;
   int     fp_checked = 0;
@@ -142,7 +157,7 @@ module atu_fp_unit_tb;
   longint fp_sent_cycle [$];
   bit     fp_done = 1'b0;
 
-  // Pairs with random bubbles, and noise with in_valid set during reset
+  // Pairs with random bubbles, and noise during reset
   always @(posedge clk) begin
     if (!rst_n || cycle < RESET_CYCLES || !loaded) begin
       fp_in_valid <= (cycle < RESET_CYCLES - 1);
@@ -165,11 +180,7 @@ module atu_fp_unit_tb;
   // A result is due two edges after its operands, and is sampled here at the
   // edge after that
   always @(posedge clk) begin
-    if (cycle <= RESET_CYCLES + 1) begin
-      if (fp_out_valid && cycle > 1) begin
-        fail("adder: out_valid during reset");
-      end
-    end else if (fp_out_valid) begin
+    if (cycle > RESET_CYCLES + 1 && fp_out_valid) begin
       if (fp_sent_index.size() == 0) begin
         fail("adder: out_valid without operands");
       end else begin
@@ -186,7 +197,7 @@ module atu_fp_unit_tb;
         end
         fp_checked++;
       end
-    end else if (fp_sent_index.size() != 0 && cycle - fp_sent_cycle[0] >= 3) begin
+    end else if (cycle > RESET_CYCLES + 1 && fp_sent_index.size() != 0 && cycle - fp_sent_cycle[0] >= 3) begin
       fail($sformatf("adder: no result for pair %0d", fp_sent_index[0]));
       void'(fp_sent_index.pop_front());
       void'(fp_sent_cycle.pop_front());
@@ -197,36 +208,30 @@ module atu_fp_unit_tb;
   end
 
   // Accumulate loop inside a model of the slice's timing: issue at edge E,
-  // bank read at E+1, stage one from E+4 to E+5, bank write at E+8
-  logic        grp_valid;
+  // bank read at E+1, stage one from E+5 to E+6, bank write at E+9
   logic [10:0] grp_word;
   logic [31:0] grp_sum;
   logic [31:0] grp_mem;
   logic        write_valid;
   logic [10:0] write_word;
   logic [31:0] write_data;
-  logic        result_valid;
-  logic [10:0] result_word;
   logic [31:0] result_data;
 
   atu_accumulate u_accumulate (
     .clk          (clk),
     .rst_n        (rst_n),
-    .grp_valid    (grp_valid),
     .grp_word     (grp_word),
     .grp_sum      (grp_sum),
     .grp_mem      (grp_mem),
     .write_valid  (write_valid),
     .write_word   (write_word),
     .write_data   (write_data),
-    .result_valid (result_valid),
-    .result_word  (result_word),
     .result_data  (result_data)
   );
 
   slot_t       issued [9];
   logic [31:0] memory [2048];
-  logic [31:0] read_data [4];
+  logic [31:0] read_data [5];
   logic        noise = 1'b1;
   logic [10:0] noise_word;
   logic [31:0] noise_data;
@@ -258,18 +263,18 @@ module atu_fp_unit_tb;
 
   // Bank write port: add results straight from the result register
   always_comb begin
-    grp_valid = noise | (issued[4].op == ADD);
-    grp_word = noise ? noise_word : issued[4].word;
-    grp_sum = noise ? noise_data : issued[4].data;
-    grp_mem = noise ? ~noise_data : read_data[3];
-    write_valid = noise | (issued[7].op != IDLE);
-    write_word = noise ? ~noise_word : issued[7].word;
-    write_data = (issued[7].op == ADD) ? result_data : (noise ? noise_data : issued[7].data);
+    grp_word = noise ? noise_word : issued[5].word;
+    grp_sum = noise ? noise_data : issued[5].data;
+    grp_mem = noise ? ~noise_data : read_data[4];
+    write_valid = noise | (issued[8].op != IDLE);
+    write_word = noise ? ~noise_word : issued[8].word;
+    write_data = (issued[8].op == ADD) ? result_data : (noise ? noise_data : issued[8].data);
   end
 
   always @(posedge clk) begin
     slot_t slot;
     int    distance;
+    int    prior_distance;
 
     noise <= (cycle < RESET_CYCLES - 1);
     noise_word <= 11'($urandom);
@@ -283,14 +288,15 @@ module atu_fp_unit_tb;
       if (slot.op == ADD) begin
         acc_adds++;
         distance = int'(cycle - last_write[slot.word]);
+        prior_distance = int'(cycle - prior_write[slot.word]);
         if (distance == 3) begin
-          source_count[last_was_add[slot.word] ? SOURCE_RESULT : SOURCE_PORT]++;
-        end else if (distance < 8) begin
-          source_count[distance - 2]++;
+          source_count[last_was_add[slot.word] ? SOURCE_PORT_GROUP : SOURCE_PORT_STORE]++;
+        end else if (distance < MEMORY_DISTANCE) begin
+          source_count[SOURCE_RECORD + distance - 4]++;
         end else begin
           source_count[SOURCE_MEMORY]++;
         end
-        if (distance < 8 && cycle - prior_write[slot.word] < 8) begin
+        if (distance < MEMORY_DISTANCE && prior_distance < MEMORY_DISTANCE) begin
           source_count[SOURCE_DOUBLE]++;
         end
       end
@@ -307,7 +313,7 @@ module atu_fp_unit_tb;
 
     // Bank read one edge after issue, ahead of this edge's write
     read_data[0] <= memory[issued[0].word];
-    for (int k = 1; k < 4; k++) begin
+    for (int k = 1; k < 5; k++) begin
       read_data[k] <= read_data[k-1];
     end
     if (write_valid && !noise) begin
@@ -315,16 +321,12 @@ module atu_fp_unit_tb;
     end
 
     // Each add is in the result register in the cycle of its write
-    if (issued[7].op == ADD) begin
-      if (!result_valid || result_word !== issued[7].word) begin
-        fail($sformatf("accumulate: no result for word %03h", issued[7].word));
-      end else if (result_data !== issued[7].expected) begin
+    if (issued[8].op == ADD) begin
+      if (result_data !== issued[8].expected) begin
         fail($sformatf("accumulate: word %03h got %08h, expected %08h (sum %08h)",
-                       issued[7].word, result_data, issued[7].expected, issued[7].data));
+                       issued[8].word, result_data, issued[8].expected, issued[8].data));
       end
       acc_checked++;
-    end else if (result_valid && cycle > 1) begin
-      fail("accumulate: result_valid without a group");
     end
 
     if (!acc_done && loaded && acc_next == trace.size() && acc_checked == acc_adds) begin
@@ -337,11 +339,12 @@ module atu_fp_unit_tb;
     if (fp_done && acc_done) begin
       $display("adder: %0d pairs checked", fp_checked);
       $display("accumulate: %0d groups checked", acc_checked);
-      $display("accumulate sources: result register with write port %0d, write port alone %0d",
-               source_count[SOURCE_RESULT], source_count[SOURCE_PORT]);
-      $display("accumulate sources: record positions 1 to 4 %0d %0d %0d %0d, memory %0d",
-               source_count[2], source_count[3], source_count[4], source_count[5],
-               source_count[SOURCE_MEMORY]);
+      $display("accumulate sources: write port with a store %0d, with a group %0d",
+               source_count[SOURCE_PORT_STORE], source_count[SOURCE_PORT_GROUP]);
+      $display("accumulate sources: record positions 1 to 5 %0d %0d %0d %0d %0d, memory %0d",
+               source_count[SOURCE_RECORD], source_count[SOURCE_RECORD + 1],
+               source_count[SOURCE_RECORD + 2], source_count[SOURCE_RECORD + 3],
+               source_count[SOURCE_RECORD + 4], source_count[SOURCE_MEMORY]);
       $display("accumulate sources: two writers in the record %0d", source_count[SOURCE_DOUBLE]);
       for (int k = 0; k < SOURCES; k++) begin
         if (source_count[k] < MIN_PER_SOURCE) begin

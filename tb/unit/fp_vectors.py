@@ -236,7 +236,7 @@ def write_trace(path, source):
         memory[word] = fp_add_one(a, b)
         slots.append((ADD, word, b, memory[word]))
         last_write[word] = len(slots) - 1
-    slots += [(IDLE, 0, 0, 0)] * 8
+    slots += [(IDLE, 0, 0, 0)] * 9
 
     for _ in range(TRACE_SLOTS):
         slot = len(slots)
@@ -256,8 +256,8 @@ def write_trace(path, source):
         if not ready:
             slots.append((IDLE, 0, 0, 0))
             continue
-        want = source.pick(3, 9)
-        near = [w for w in ready if min(slot - last_write.get(w, -100), 8) == want]
+        want = source.pick(3, 10)
+        near = [w for w in ready if min(slot - last_write.get(w, -100), 9) == want]
         word = near[source.pick(0, len(near))] if near else ready[source.pick(0, len(ready))]
         a = memory.get(word, 0)
         b = source.partner(a)

@@ -1,3 +1,5 @@
 # Unit testbench
 
 The testbench checks `atu_fp_add` and `atu_accumulate` bit for bit against vectors that `fp_vectors.py` writes into `build/unit/`. Run `make unit-bench` for the simulator or `make unit-bench-verilator` for Verilator, with `UNIT_BENCH_SEED=N` to change the vectors and the bubbles. A good run ends with `BENCH PASS`. The targets are in `tools/unit_bench.mk`, which the Makefile includes.
+
+The accumulate loop runs inside a model of the slice timing, in which a group issued at edge E reads the bank at E+1, ends stage one at E+6 and writes at E+9, as stores do. A group follows a store or group of its word by at least three issue slots. The bench fails unless each operand source (the write port showing a store, the write port showing a group, each of the five record positions, memory, and two writers of the word in the record) serves at least 1,000 groups.

@@ -26,11 +26,11 @@ Units
    * - Unit
      - Contents
    * - ``atu_req_port``
-     - Two beat slots of eight lane entries, the eight ``req_ready`` flops,
-       and the request counters and error events for the ring
+     - Two beat slots of eight lane entries, the quad tagger on the stored
+       beats, the eight ``req_ready`` flops, and the request counters and
+       error events for the ring
    * - ``atu_arbiter``
-     - Beat order, one grant per slice and cycle, the credit counters, and
-       the quad tagger on the incoming beat
+     - Beat order, one grant per slice and cycle, and the credit counters
    * - ``atu_req_xbar``
      - For each slice a one-hot multiplexer over the sixteen lane entries and
        the register that drives the slice's ``sreq_`` pins
@@ -58,8 +58,8 @@ Beat slots
 
 The port has two beat slots, and each holds a whole beat: one entry for each
 of the eight lane slots. Each lane slot therefore holds up to two entries,
-one in each beat slot. An entry keeps what the slice will need and nothing of
-the request that is used only at acceptance:
+one in each beat slot. An entry keeps what the slice and the quad tagger
+will need, and nothing of the request that is used only at acceptance:
 
 .. list-table::
    :header-rows: 1
@@ -68,9 +68,12 @@ the request that is used only at acceptance:
    * - Field
      - Bits
      - Source
+   * - valid
+     - 1
+     - ``req_valid``
    * - op
-     - 2
-     - ``req_op[1:0]``, meaningful only for the legal codes 0 to 2
+     - 3
+     - ``req_op``. The slice gets bits [1:0].
    * - bank
      - 3
      - ``req_addr[4:2]``
@@ -80,19 +83,15 @@ the request that is used only at acceptance:
    * - data
      - 32
      - ``req_data``
-   * - leaf
-     - 2
-     - ``req_lane[1:0]``
-   * - leaves, last
-     - 4, 1
-     - the quad tagger
+   * - lane
+     - 5
+     - ``req_lane``. Bits [1:0] are the leaf.
    * - pending
      - 1
      - set at acceptance for a legal op, cleared when the entry is sent
 
 Each beat slot also keeps the collector slot that its beat took (3 bits).
-The age is used only at acceptance, for the age check, and the lane number
-only for the quad tagger and the leaf.
+The age is used only at acceptance, for the age check.
 
 A beat slot is free when none of its entries is pending. The free slot (slot
 0 when both are free) loads the whole request bus at each edge through its
@@ -166,6 +165,65 @@ ages. The age check looks at each age bit across the valid slots, which
 takes one OR of ones and one of zeros per bit instead of comparing slot
 pairs.
 
+Quad tagger
+-----------
+
+Two adds belong to one quad group when they are valid, are in one aligned quad
+(same lane bits [4:2]) and hit one word (same bank and word). Each add gets the
+set of leaves of its group, its own included, and the add in the highest slot
+of the group is marked last. Lanes rise with the slot index, so that is the
+highest leaf, and it is also the leaf that reaches the slice last. The compare
+is symmetric, so every leaf of a group carries the same set.
+
+.. list-table:: Example beat, one slot per lane
+   :header-rows: 1
+
+   * - Lane
+     - Request
+     - Leaves
+     - Last
+   * - 0
+     - add to 0x0100
+     - 1011
+     - no
+   * - 1
+     - add to 0x0100
+     - 1011
+     - no
+   * - 2
+     - add to 0x0104
+     - 0100
+     - yes
+   * - 3
+     - add to 0x0100
+     - 1011
+     - yes
+   * - 5
+     - add to 0x0100
+     - 0010
+     - yes, another quad
+
+Leaves are written with leaf 3 on the left.
+
+Each beat slot has its own tagger, which works on the stored fields in every
+cycle. Its marks go into the crossbar's multiplexers beside the entry's other
+fields and are not stored. The fields do not change while the beat is held,
+so an entry carries the same marks in whichever cycle it is sent. The slot
+keeps ``req_valid`` and all three op bits for the tagger, because a free slot
+loads the bus in every cycle and an illegal op such as 6 has the low bits of
+an add.
+
+The tagger is kept off the request inputs, because they arrive late and
+must cross the south slice row to reach the middle of the spine, which leaves
+no time for compares in front of the entry flops. Nor are the marks written
+into the beat slot one edge after acceptance. An add could then not be sent
+in the cycle after its acceptance, so a beat with adds would stay held for a
+second cycle and the port would lose one beat per cycle. A load of the next
+beat to the same bank would also wait behind the add and miss the load
+latency of 6. On the way to the crossbar register the tagger runs beside the
+grant logic and has less depth, so the grant remains the longest path into
+that register.
+
 
 Arbiter
 =======
@@ -214,48 +272,6 @@ an instruction to each bank at acceptance, with one flag per bank that a beat
 with a new age clears, stores the mark in the entry, and makes the block ask
 for four credits for a marked entry. The counters, the grant order and the
 ready rule stay as they are.
-
-Quad tagger
------------
-
-The tagger works on the incoming beat, before it is stored. Two adds belong to
-one quad group when they are valid, are in one aligned quad (same
-``req_lane[4:2]``) and hit one word (same ``req_addr[15:2]``). Each add gets
-the set of leaves (``req_lane[1:0]``) of its group, its own included, and the
-add in the highest slot of the group is marked last. Lanes rise with the slot
-index, so that is the highest leaf, and it is also the leaf that reaches the
-slice last. The compare is symmetric, so every leaf of a group carries the
-same set.
-
-.. list-table:: Example beat, one slot per lane
-   :header-rows: 1
-
-   * - Lane
-     - Request
-     - Leaves
-     - Last
-   * - 0
-     - add to 0x0100
-     - 1011
-     - no
-   * - 1
-     - add to 0x0100
-     - 1011
-     - no
-   * - 2
-     - add to 0x0104
-     - 0100
-     - yes
-   * - 3
-     - add to 0x0100
-     - 1011
-     - yes
-   * - 5
-     - add to 0x0100
-     - 0010
-     - yes, another quad
-
-Leaves are written with leaf 3 on the left.
 
 
 Request crossbar

@@ -1,22 +1,13 @@
-// Request arbiter: beat order, one grant per slice and cycle, credits, and the
-// quad tagger. Each slice is sent the pending entry of the older beat first,
-// and within a beat the lowest lane slot, so every slice sees its requests in
-// (age, lane) order whatever the bank conflicts. A send needs a credit, which
-// counts a free sort-window entry at the slice. The tagger marks the adds of
-// the incoming beat with the leaves of their quad group before it is stored.
+// Request arbiter: beat order, one grant per slice and cycle, and credits.
+// Each slice is sent the pending entry of the older beat first, and within a
+// beat the lowest lane slot, so every slice sees its requests in (age, lane)
+// order whatever the bank conflicts. A send needs a credit, which counts a
+// free sort-window entry at the slice.
 module atu_arbiter
   import atu_pkg::*;
 (
   input  logic                                  clk,
   input  logic                                  rst_q,
-
-  // Incoming beat
-  input  logic [LANE_SLOTS-1:0]                 req_valid,
-  input  logic [LANE_SLOTS-1:0][15:0]           req_addr,
-  input  logic [LANE_SLOTS-1:0][2:0]            req_op,
-  input  logic [LANE_SLOTS-1:0][4:0]            req_lane,
-  output logic [LANE_SLOTS-1:0][3:0]            mark_leaves,
-  output logic [LANE_SLOTS-1:0]                 mark_last,
 
   // Stored beats
   input  logic [1:0][LANE_SLOTS-1:0]            pending,
@@ -43,43 +34,6 @@ module atu_arbiter
   logic [SLICES-1:0][1:0]                  asks;
   logic [SLICES-1:0][1:0]                  beat_turn;
   logic [SLICES-1:0]                       send;
-
-  logic [LANE_SLOTS-1:0]                   is_add;
-  logic [LANE_SLOTS-1:0][LANE_SLOTS-1:0]   same_group;
-
-  // Quad tagger
-  // Two adds share a group when they are in one aligned quad (lane[4:2]) and
-  // hit one word (address [15:2]). The last flag goes to the group's highest
-  // slot, which is its highest leaf because lanes rise with the slot index
-  // within a beat. That slot also reaches the slice last, and taking it from
-  // the slot order keeps the lane decode off this input path.
-  always_comb begin
-    for (int i = 0; i < LANE_SLOTS; i++) begin
-      is_add[i] = req_valid[i] & (req_op[i] == OP_ADD);
-    end
-    for (int i = 0; i < LANE_SLOTS; i++) begin
-      for (int j = 0; j < LANE_SLOTS; j++) begin
-        same_group[i][j] = is_add[i] & is_add[j]
-                           & (req_lane[i][4:2] == req_lane[j][4:2])
-                           & (req_addr[i][15:2] == req_addr[j][15:2]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < LANE_SLOTS; i++) begin
-      mark_leaves[i] = '0;
-      mark_last[i]   = is_add[i];
-      for (int j = 0; j < LANE_SLOTS; j++) begin
-        if (same_group[i][j]) begin
-          mark_leaves[i][req_lane[j][1:0]] = 1'b1;
-        end
-        if (j > i && same_group[i][j]) begin
-          mark_last[i] = 1'b0;
-        end
-      end
-    end
-  end
 
   // Beat order
   // older names the beat slot of the older beat. It moves to the other slot

@@ -1,10 +1,12 @@
 // Lane request port with two beat slots of eight entries each.
 // An accepted beat is written whole into a free beat slot and stays there
 // until the arbiter has sent every legal entry, so each lane slot holds up to
-// two entries. The eight req_ready flops all load one condition, which is that
-// after the coming edge at most one beat is held and the collector still has a
-// free slot for the next beat. The port also counts accepted requests by op
-// and reports illegal ops and mixed ages to the ring.
+// two entries. The quad tagger reads the stored beat and marks each add with
+// the leaves of its group, on the way to the crossbar. The eight req_ready
+// flops all load one condition, which is that after the coming edge at most
+// one beat is held and the collector still has a free slot for the next beat.
+// The port also counts accepted requests by op and reports illegal ops and
+// mixed ages to the ring.
 module atu_req_port
   import atu_pkg::*;
 (
@@ -21,10 +23,6 @@ module atu_req_port
   input  logic [LANE_SLOTS-1:0][2:0]               req_op,
   input  logic [LANE_SLOTS-1:0][4:0]               req_lane,
   input  logic [LANE_SLOTS-1:0][5:0]               req_age,
-
-  // Quad marks of the incoming beat
-  input  logic [LANE_SLOTS-1:0][3:0]               mark_leaves,
-  input  logic [LANE_SLOTS-1:0]                    mark_last,
 
   // Beat state and grants
   input  logic [1:0][LANE_SLOTS-1:0]               sent,
@@ -155,33 +153,77 @@ module atu_req_port
       .gated_clk (beat_clk[b])
     );
 
-    logic [LANE_SLOTS-1:0][1:0]           op;
+    logic [LANE_SLOTS-1:0]                valid;
+    logic [LANE_SLOTS-1:0][2:0]           op;
     logic [LANE_SLOTS-1:0][2:0]           bank;
     logic [LANE_SLOTS-1:0][WORD_BITS-1:0] word;
     logic [LANE_SLOTS-1:0][31:0]          data;
-    logic [LANE_SLOTS-1:0][1:0]           leaf;
-    logic [LANE_SLOTS-1:0][3:0]           leaves;
-    logic [LANE_SLOTS-1:0]                last;
+    logic [LANE_SLOTS-1:0][4:0]           lane;
     logic [2:0]                           collector_slot;
+
+    logic [LANE_SLOTS-1:0]                 add;
+    logic [LANE_SLOTS-1:0][LANE_SLOTS-1:0] same_group;
+    logic [LANE_SLOTS-1:0][3:0]            leaves;
+    logic [LANE_SLOTS-1:0]                 last;
 
     always_ff @(posedge beat_clk[b]) begin
       for (int i = 0; i < LANE_SLOTS; i++) begin
-        op[i]     <= req_op[i][1:0];
-        bank[i]   <= req_addr[i][4:2];
-        word[i]   <= req_addr[i][15:5];
-        data[i]   <= req_data[i];
-        leaf[i]   <= req_lane[i][1:0];
-        leaves[i] <= mark_leaves[i];
-        last[i]   <= mark_last[i];
+        valid[i] <= req_valid[i];
+        op[i]    <= req_op[i];
+        bank[i]  <= req_addr[i][4:2];
+        word[i]  <= req_addr[i][15:5];
+        data[i]  <= req_data[i];
+        lane[i]  <= req_lane[i];
       end
       collector_slot <= collector_tail;
     end
 
-    assign entry_op[b]       = op;
+    // Quad tagger
+    // The marks are worked out from the stored beat in every cycle and reach
+    // the crossbar beside the grant, which keeps the compares off the request
+    // inputs without holding adds back a cycle. The slot keeps valid and the
+    // whole op for this, because a free slot loads the bus whatever it holds.
+    always_comb begin
+      for (int i = 0; i < LANE_SLOTS; i++) begin
+        add[i] = valid[i] & (op[i] == OP_ADD);
+      end
+      for (int i = 0; i < LANE_SLOTS; i++) begin
+        for (int j = 0; j < LANE_SLOTS; j++) begin
+          same_group[i][j] = add[i] & add[j]
+                             & (lane[i][4:2] == lane[j][4:2])
+                             & (word[i] == word[j])
+                             & (bank[i] == bank[j]);
+        end
+      end
+    end
+
+    // The last flag goes to the group's highest slot, which holds its highest
+    // leaf because lanes rise with the slot index.
+    always_comb begin
+      for (int i = 0; i < LANE_SLOTS; i++) begin
+        leaves[i] = '0;
+        last[i]   = add[i];
+        for (int j = 0; j < LANE_SLOTS; j++) begin
+          if (same_group[i][j]) begin
+            leaves[i][lane[j][1:0]] = 1'b1;
+          end
+          if (j > i && same_group[i][j]) begin
+            last[i] = 1'b0;
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < LANE_SLOTS; i++) begin
+        entry_op[b][i]   = op[i][1:0];
+        entry_leaf[b][i] = lane[i][1:0];
+      end
+    end
+
     assign entry_bank[b]     = bank;
     assign entry_word[b]     = word;
     assign entry_data[b]     = data;
-    assign entry_leaf[b]     = leaf;
     assign entry_leaves[b]   = leaves;
     assign entry_last[b]     = last;
     assign beat_collector[b] = collector_slot;

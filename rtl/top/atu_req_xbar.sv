@@ -90,4 +90,10 @@ module atu_req_xbar
     end
   end
 
+  // Checks
+  for (genvar s = 0; s < SLICES; s++) begin : g_mark_check
+    add_has_own_leaf : assert property (@(posedge clk) disable iff (!rst_q)
+      (sreq_valid[s] && sreq_op[s] == SOP_ADD) |-> sreq_leaves[s][sreq_leaf[s]]);
+  end
+
 endmodule

@@ -34,8 +34,6 @@ module atu_top
   logic ring_rst_q;
 
   // Request port and arbiter
-  logic [LANE_SLOTS-1:0][3:0]                 mark_leaves;
-  logic [LANE_SLOTS-1:0]                      mark_last;
   logic [1:0][LANE_SLOTS-1:0]                 pending;
   logic [1:0]                                 held_next;
   logic [1:0][LANE_SLOTS-1:0]                 sent;
@@ -117,8 +115,6 @@ module atu_top
     .req_op             (req_op),
     .req_lane           (req_lane),
     .req_age            (req_age),
-    .mark_leaves        (mark_leaves),
-    .mark_last          (mark_last),
     .sent               (sent),
     .beat_done          (beat_done),
     .pending            (pending),
@@ -147,12 +143,6 @@ module atu_top
   atu_arbiter u_arbiter (
     .clk           (clk),
     .rst_q         (rst_q),
-    .req_valid     (req_valid),
-    .req_addr      (req_addr),
-    .req_op        (req_op),
-    .req_lane      (req_lane),
-    .mark_leaves   (mark_leaves),
-    .mark_last     (mark_last),
     .pending       (pending),
     .held_next     (held_next),
     .entry_bank    (entry_bank),

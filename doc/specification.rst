@@ -63,13 +63,15 @@ Units
    * - Unit
      - Function
    * - ``atu_req_port``
-     - Two entries for each lane slot, and the ``req_ready`` flops
+     - Two entries for each lane slot, the quad tagger of each stored beat,
+       and the ``req_ready`` flops
    * - ``atu_arbiter``
-     - Beat numbering, oldest-first grant for each slice, bank conflicts, the
-       quad tagger and the credit counters
+     - Beat order, oldest-first grant for each slice, bank conflicts and the
+       credit counters
    * - ``atu_req_xbar``
-     - Eight 8:1 request multiplexers, with a pipeline register for each
-       slice in the spine opposite its pin field
+     - Eight request multiplexers (16:1, since both entries of a lane slot can
+       go out in one cycle), with a pipeline register for each slice in the
+       spine opposite its pin field
    * - ``atu_ret_xbar``
      - Return paths from the eight slices, with a pipeline register in the
        spine
@@ -234,7 +236,10 @@ depth must therefore be at least 6 + 4 = 10, and the usable range is 10
 to 24.
 
 The depth is set from the cell count of the first trial synthesis, within the
-usable range. Until then the RTL carries 16.
+usable range. That synthesis gave 13,869 slice cells at a depth of 16 and
+18,826 at 24, about 620 cells an entry, so 22,000 cells would need a depth of
+about 29. The RTL carries 24, the nearest depth within the range (run record
+"First cell count and the window depth").
 
 Sizes
 =====
@@ -256,8 +261,11 @@ Sizes
      - 8 ``fakeregfile_128x64`` (128 x 64 bits)
      - none of its own
    * - ``WINDOW_DEPTH``
-     - to be set from trial synthesis
+     - 24, from trial synthesis
      -
+   * - Cells at first synthesis
+     - 18,826 at depth 24
+     - about 25,500 of its own
    * - Collector beat slots
      -
      - 8 (load latency 6 plus 2)

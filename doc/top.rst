@@ -264,7 +264,7 @@ Credits
 -------
 
 Each slice has a credit counter of free entries in its sort window. It is
-reset to ``WINDOW_DEPTH`` (16), is decremented by each send and is incremented
+reset to ``WINDOW_DEPTH`` (24), is decremented by each send and is incremented
 by the slice's ``sret_credit`` after one register in the spine. In the base
 revision a send needs one credit. The rule is one small block (``credit_ok``),
 used by the grant and by ``beat_done``. The credit ECO marks the first add of

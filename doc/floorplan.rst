@@ -1,0 +1,467 @@
+=========
+Floorplan
+=========
+
+The slice is a rectangle of 1.4:1. Its eight register files stand in one row along the north
+edge, its logic fills the band toward the spine, and all of its pins lie on the south edge,
+which faces the spine. The layout scripts in ``flow/atu_slice/`` find every object by query
+(macros by their master, pins by their supply type), so they follow the netlist without
+lists of names. The figures below are those of the first layout of the full slice RTL
+(``WINDOW_DEPTH`` = 24).
+
+Slice outline
+=============
+
+The core is sized from the synthesized netlist at a starting utilization of 46%, counted
+over cells and macros as the specification's floorplan section does. The flow passes
+``CORE_UTILIZATION = 46`` and ``CORE_ASPECT_RATIO = 0.714`` (height over width, 1 / 1.4),
+and the placer's utilization counts the macros too. For the first netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - From
+   * - Cell area after synthesis
+     - 2,541 um2
+     - 18,610 cells
+   * - Register file area (LEF)
+     - 2,247 um2
+     - 8 x 8.36 x 33.6 um
+   * - Core area
+     - 10,400 um2
+     - (2,541 + 2,247) / 0.46
+   * - Core
+     - 120.74 x 86.13 um
+     - sqrt(10,400 x 1.4) wide, 1.402:1
+   * - Die
+     - 121.83 x 87.29 um
+     - the core and a 0.54 um margin (two rows)
+
+The margin keeps the pins and the die edge clear of the outer rows. The scan swap after the
+floorplan and the repairs of placement raise the utilization to 50%.
+
+Register file row
+=================
+
+The eight register files stand in one row along the north edge, away from the spine. Their
+pins are on M4 along one side edge, so they may only be placed R0 or MY. Macro ``m`` of the
+bank (by instance name, which follows the word bits [10:8]) takes the m-th place from west to
+east. The row holds four mirrored pairs: the west macro of each pair is MY and faces its pins
+east, the east macro is R0 and faces them west, and the two share the pin channel between
+them. The backs of neighbouring pairs abut, and the outer backs lie on the core's west and
+east edges, so no row of only a few microns is left beside a macro without a tap.
+
+The channel width is what the macros leave of the core's width, shared by four channels and
+cut to whole sites (0.054 um)::
+
+    channel = floor((120.74 - 8 x 8.36) / 4 / 0.054) x 0.054 = 13.446 um
+
+The row's bottom lies on a row boundary, one row or less below the core's top edge minus the
+macro height, so the rows below it stay whole.
+
+.. list-table:: Register file places (lower left corners on the die, um)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Macro
+     - x
+     - y
+     - Orientation
+   * - 0
+     - 0.540
+     - 52.944
+     - MY, pins east into channel 0
+   * - 1
+     - 22.346
+     - 52.944
+     - R0, pins west into channel 0
+   * - 2
+     - 30.706
+     - 52.944
+     - MY, pins east into channel 1
+   * - 3
+     - 52.512
+     - 52.944
+     - R0, pins west into channel 1
+   * - 4
+     - 60.872
+     - 52.944
+     - MY, pins east into channel 2
+   * - 5
+     - 82.678
+     - 52.944
+     - R0, pins west into channel 2
+   * - 6
+     - 91.038
+     - 52.944
+     - MY, pins east into channel 3
+   * - 7
+     - 112.844
+     - 52.944
+     - R0, pins west into channel 3
+
+Rows within 1 um of a macro are cut (``MACRO_ROWS_HALO_X`` and ``_Y``), which keeps cells off
+the pin column and leaves the router room to reach each pin on M4. Each channel therefore
+holds rows 11.4 um wide, with a tap at each end. The band toward the spine, 52.4 um high
+and the full width of the core, holds the input register, the sort window, the quad tree and
+the accumulate loop. The placer is free to put the bank's address, data and mask logic into
+the channels next to the pins that it drives.
+
+Supply rails in the register file's LEF
+---------------------------------------
+
+The kit's ``fakeregfile_128x64`` runs its M4 VDD and VSS rails from 0.048 um to 8.312 um
+across the macro, while its signal pins sit at x = 0 to 0.024 um, every 0.144 um. About a
+third of the pins lie level with a rail, and any wire that lands on one of them ends
+0.024 um from the rail's end. Routed with the kit's LEF, the slice kept 1,168 router markers,
+nearly all of them M4 spacing and end-of-line faults at the pin columns. The flow therefore
+uses a run-time copy of the LEF, written by ``flow/kit/fakeregfile_lef.py`` into
+``build/kit/``, whose rails start at x = 0.12 um, behind the edge of the macro's M4
+obstruction. The macro has no layout of its own (its GDS cell is empty), so only the
+abstract changes, and both levels' sign-off configurations name the same copy. With it the
+router left no marker. The first run record of the slice has both counts.
+
+Pins
+====
+
+All 112 signal pins are on M5 along the south edge, which faces the spine in both rows of
+the top (north-row slices are placed R0, south-row slices MX). ``clk`` is fixed at the middle
+of that edge (x = 60.924 um), where the top's clock tap for the slice column lands. The other
+pins are constrained to the south edge and placed after the first global placement, in the
+order of the logic behind them. The interface document lists the ports.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 14 30
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Offset
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - 0
+     - rails along the cell rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - 0.3 um
+     - straps over the whole core, over the register files too
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - 0.513 um
+     - straps, and the block's supply pins
+
+VDD and VSS straps of a layer stand 0.072 um (M5) and 0.096 um (M6) apart. M1 and M2 join at
+every crossing, M2 drops to M5, and M5 to M6. The macros' M4 rails reach the grid through the
+M5 straps that cross them, joined by a macro grid with a 1 um halo. The supply pins are the
+M6 straps, and the top's grid on M8 and M9 drops onto them through M7. The slice's sign-off
+feeds the grid at these pins.
+
+Scan chains
+===========
+
+Every flop is swapped for its scan twin after the floorplan (``DFFHQNx`` to ``SDFHx``, same
+threshold and size) and keeps its name. The chains are stitched in name order at once, then
+again after the first global placement: the flops are cut into four bands of equal count by
+x, one chain each, and each chain climbs the west half of its band and comes back down the
+east half, row band (2.7 um) by row band. Both ends of every chain then lie at the south
+edge, beside ``scan_in[k]`` and ``scan_out[k]``, which the pin placement puts there.
+``SDFH`` has only an inverted output, so the shifted data alternate in polarity along a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - Band
+     - Flops
+   * - 0
+     - westmost quarter of the flops
+     - 851
+   * - 1 to 3
+     - the following quarters, eastward
+     - 851 each
+
+Placement
+=========
+
+Global placement is timing driven and routability driven at a target density of 0.60. The
+stock flow's setup repair at the floorplan runs on wire-load models, which put the
+synthesized netlist 61 ns short and swapped the thresholds of most cells for nothing, so the
+slice turns it off (``REMOVE_ABC_BUFFERS``) and repairs setup once after detailed placement
+on placement parasitics instead. Signals route on M2 to M6 and the clock on M4 to M6.
+
+.. list-table:: First placement of the full slice (SS, 5% OCV, 35 ps uncertainty)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Worst setup slack
+     - +57.1 ps
+   * - Total negative slack
+     - 0
+   * - Utilization
+     - 50%
+   * - Placed cells (macros and repair buffers included, taps not)
+     - 20,110
+   * - SLVT share
+     - 8.5%
+
+Top level
+=========
+
+The top's layout scripts are in ``flow/atu_top/``. They find the slices by their master,
+take the outline and every slice site from the slice's LEF size, and find the pins by name
+pattern, so the floorplan follows the slice as it grows. The top is laid out with
+provisional views of the slice, written from the slice's newest placed or routed database
+(``make slice-abstract-top``). The figures below come from the slice's first routed layout
+(121.83 x 87.29 um) and the top RTL with its arbiter.
+
+Outline and slices
+------------------
+
+The width is four slice columns, three channels of at most 12 um and a side margin of
+6 um at each end. The height is the 5 um of port buffer rows along the south edge, two
+slice rows, the 49 um spine and a 5 um margin along the north edge. Both are rounded up to
+whole sites and rows::
+
+    width  = 4 x 121.827 + 3 x 12 + 2 x 6 = 535.31 -> 535.36 um
+    height = 5 + 2 x 87.293 + 49 + 5    = 233.59 -> 233.82 um (2.29:1)
+
+A slice's x position is a multiple of 0.432 um, the least common multiple of the site
+width (0.054 um) and the M5 pitch (0.048 um), so its M5 pins land on the top's tracks. The
+column pitch is the largest such multiple that keeps the channel within 12 um, which gives
+channels of 11.66 um.
+
+.. list-table:: Slice sites (lower left corners, um)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Slices
+     - x
+     - y
+     - Orientation
+   * - 0 to 3 (north row)
+     - 6.048, 139.536, 273.024, 406.512
+     - 141.480
+     - R0
+   * - 4 to 7 (south row)
+     - 6.048, 139.536, 273.024, 406.512
+     - 5.130
+     - MX
+
+The spine runs from y = 92.42 to 141.48 um (49.06 um). Rows lie only in the spine, in the
+south port rows and in the north margin. The rows beside the slices, in the channels and
+the side margins, are removed before the taps go in, because rows that short get no taps
+and a cell placed there would break the tap distance. The channels therefore stay plain.
+Rows keep 1 um from every slice edge.
+
+Crossbar regions
+----------------
+
+The slice is closed on port budgets that leave the top 350 ps of the period on the
+``sreq_`` and ``sret_`` buses (Constraints document, section Slice). Left to itself, the
+placer drew the request registers of the outer slices toward the arbiter in the middle of
+the spine, and their buses then reached the pins of slices 3 and 7 at about 550 ps. Each
+slice therefore has an inclusive region in the spine, 10 um deep along its pin field, that
+holds the flops driving its ``sreq_`` pins and the flops taking its ``sret_`` pins, with
+the inverters and reset gates between. Other cells may share the regions.
+
+We also tried leaving the return registers free. The placer then put them between the
+slices and the collector, and the ``sret_`` paths of slices 3 and 7 took 394 ps. With both
+kinds in the regions, every ``sreq_`` pin is reached within 269 ps of the clock and every
+``sret_`` pin is captured within 151 ps.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Pins
+     - Layer
+     - Place
+   * - ``req_*``, ``ret_*`` (769)
+     - M7
+     - One field in the middle of the south edge, x = 192.7 to 342.5 um, three M7
+       tracks to a pin. Lane slots 0 to 3 lie west of the middle, slots 4 to 7 east of it.
+   * - ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` 1, 2, 5 and 6
+     - M7
+     - A gap of 2.3 um at the middle of that field
+   * - ``scan_in`` and ``scan_out`` 0, 4 and 3, 7
+     - M7
+     - South edge under columns 0 and 3
+   * - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_in[8]``, ``scan_out[8]``
+     - M4
+     - West edge, level with the spine
+   * - ``clk``
+     - M7
+     - North edge at the northeast corner, in the middle of the east margin
+
+The lane buses cross the south slice row on M7, which the slices leave free. A first field
+as wide as slices 5 and 6 together put the outer lanes about 130 um from the quad tagger
+and the slot registers in the middle of the spine, on the paths with the least time, so the
+field was narrowed to the middle.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 46
+
+   * - Layer
+     - Width
+     - Pitch
+     - Offset
+     - Role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - 0
+     - rails of the spine, port and margin rows
+   * - M5
+     - 0.12 um
+     - 10.8 um
+     - 0.3 um
+     - straps where there are rows
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - 0.513 um
+     - straps where there are rows
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - 2.0 um
+     - straps over the whole die, dropping onto the slices' M6 supply pins
+   * - M8
+     - 1.6 um
+     - 10.8 um
+     - 1.0 um
+     - straps over the whole die
+   * - M9
+     - 4.0 um
+     - 108 um
+     - under the bumps
+     - VDD at x = 27 + 108k um and VSS at x = 81 + 108k um, the bump columns of the
+       specification's power plan, and the top's supply pins
+
+The VSS strap of each layer follows its VDD strap at the spacing that the pitch leaves
+(5.4 um apart on M7 and M8). The via arrays from M6 to M7 and from M7 to M8 use a cut pitch
+of 0.078 um and those from M8 to M9 one of 0.114 um, because the tool's default arrays break
+the cut spacing rules of V6 to V8. A macro grid with only a connection from M6 to M7 joins
+each slice's M6 straps to the M7 straps that cross it. Static IR drop has not been analyzed
+yet.
+
+Clock trunk
+-----------
+
+The trunk is built before the tree (``make cts-top``). A BUFx12f LVT buffer at the pin
+drives M7 down the east margin to a second one at the east end of the spine, and a chain of
+four more runs west along the spine's centre line, one at each column, level with the
+slices' ``clk`` pins. Each of those drives a tap buffer, whose net holds the ``clk`` pins of
+the column's two slices and the top's flops and clock gates nearest to it. The eastern taps
+get delay buffers (five, three and one) until the trunk reaches every tap within 5 ps of the
+western one. The trunk nets have a rule of double width and spacing, and the tree builder
+works only on the tap nets, the nets behind the 68 clock gates and ``ring_clk``.
+
+.. list-table:: First tree (placement parasitics, SS)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Budget
+   * - Pin to slice ``clk`` pins
+     - 291 to 302 ps
+     - 300 ps
+   * - Spread between slice pins
+     - 11 ps
+     - 30 ps
+   * - Pin to the top's flops
+     - 482 to 755 ps
+     - 595 ps
+   * - Setup and hold after repair
+     - +1.3 ps, +20 ps
+     - 0
+
+The trunk meets its share, but the trees below the taps do not yet balance the top's flops
+against the slices' flops. Most of the top's flops sit behind clock gates, whose trees the
+builder makes one by one and does not balance against the tap trees. For comparison, the
+tree builder alone, from the pin and without our trunk, kept the top's flops within 42 ps
+of each other (577 to 619 ps) but reached the slice pins only after 382 to 401 ps. The
+trunk is not yet held to M6 and M7 either, since the router's clock layers are M4 to M7.
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin after the floorplan and keeps its name. After the
+first global placement the chains are stitched again by place. The 4,432 core flops are cut
+into four bands by x, one for each column, and each band into a south and a north half,
+which join the chains of the column's south and north slice. Within its share a chain snakes
+through bands of ten rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Chain
+     - Content
+   * - 0 to 7
+     - 554 top flops of clk in five runs, with the four chains of slice k between them, so
+       that every slice scan port meets a top flop and ``scan_out[k]`` comes from a flop
+   * - 8
+     - the 150 flops of ring_clk
+
+No chain ends on a flop that takes data from the other clock, such as the first stage of a
+synchronizer.
+
+Placement
+---------
+
+Global placement is timing and routability driven at a target density of 0.55. Signals
+route on M2 to M7, and the clock on M4 to M7.
+
+.. list-table:: Placement of the top (SS, 5% OCV, 35 ps uncertainty)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Worst setup slack
+     - -21.9 ps
+   * - Total negative slack
+     - -163.7 ps, 26 endpoints
+   * - Worst hold slack
+     - +0.7 ps
+   * - Utilization of the core (slices included)
+     - 72%
+   * - Utilization of the rows
+     - 16.7%
+   * - Placed cells (taps not counted)
+     - 32,159, of 24,187 after synthesis
+   * - SLVT share
+     - 2.9%
+
+Every failing endpoint is an entry register of the request port fed by the quad tagger. A
+lane request reaches the tagger about 310 ps after its pin, through the crossing of the
+south row and the fan-out to the tagger's comparators, and the tagger needs about 280 ps
+more. The spine is mostly empty, so the credit ECO has room beside the arbiter and
+the request port, whose cells stand at about 50% density.

@@ -1,0 +1,67 @@
+# Layout settings of atu_slice for the stock flow. Paths are relative to the repository root,
+# where make runs.
+
+export DESIGN_NAME     = atu_slice
+export DESIGN_NICKNAME = atu_slice
+export PLATFORM        = asap7
+
+SLICE_FLOW = flow/atu_slice
+
+# Netlist and constraints from synthesis
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE      = constraints/atu_slice_func.sdc
+
+# Libraries: all three thresholds, timed at the slow and fast corners. The register file
+# has one typical view, which serves both, and its LEF is the run-time copy whose supply
+# rails stay clear of the pins (flow/kit/fakeregfile_lef.py).
+export ASAP7_USE_VT     = RVT LVT SLVT
+export CORNER           = WC
+export ADDITIONAL_LEFS  = $(abspath build/kit/fakeregfile_128x64.lef)
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY  = fake.*
+
+# Floorplan: a 1.4:1 core at 46% of cells and macros, with a thin margin for the pins
+export CORE_UTILIZATION  = 46
+export CORE_ASPECT_RATIO = 0.714
+export CORE_MARGIN       = 0.54
+
+# The floorplan step would otherwise repair timing before placement, by wire-load models that
+# put the synthesized netlist 61 ns short, and swap most cells' thresholds for nothing. The
+# buffers it removes instead go at timing-driven placement anyway.
+export REMOVE_ABC_BUFFERS = 1
+
+# Macros, taps, pins and grid
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export IO_CONSTRAINTS      = $(SLICE_FLOW)/pins.tcl
+export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# Scan: swap in scan flops once the floorplan stands, then stitch again by place
+export POST_FLOORPLAN_TCL            = $(SLICE_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_FLOW)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL  = $(SLICE_FLOW)/place_repair.tcl
+
+# Clock tree: the flow's repair after the tree is replaced by one that reads the
+# constraints again (cts.tcl), under a variable of our own since SDC_FILE is gone by then
+export ATU_SDC_FILE           = $(abspath $(SDC_FILE))
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(SLICE_FLOW)/cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6

@@ -1,0 +1,52 @@
+# Power grid of the top
+#
+# M9 stripes lie under the bump columns of the specification's power plan (54 um pitch from
+# x = 27 um, VDD and VSS in turn) and feed M8 straps across the whole die. M7 straps run
+# over the slices and drop onto their M6 supply pins. The rows of the spine and of the
+# south edge reach M7 through M5 and M6 straps, as in the slice.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set core_west [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+
+# Rows and straps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
+
+# Bump columns
+set bump_pitch 54.0
+set bump_first 27.0
+set m9_width 4.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
+  -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_first - $m9_width / 2 - $core_west}] \
+  -starts_with POWER
+
+# Via arrays above M6 at the cut pitch that the spacing rules of V6, V7 and V8 allow; the
+# tool's default arrays are denser and break them.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slices, found by master: M7 straps onto their M6 supply pins
+set masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $masters} {
+    lappend masters [$master getName]
+  }
+}
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $masters -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

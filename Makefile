@@ -1,0 +1,70 @@
+# ATU build: simulation, synthesis, layout, checks and sign-off of atu_slice and atu_top.
+# Run from the repository root. Results go to build/, which a clean checkout starts without.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include tools/unit_bench.mk
+include tools/bench.mk
+include tools/equiv.mk
+include model/murphi/model.mk
+
+PYTHON ?= python3
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: help ci model-test signoff-function check-floorplan check-floorplan-fails check-floorplan-top early
+
+help:
+	@echo "make ci                 the checks that run on every landing"
+	@echo "make model              the Murphi models of the ordering protocol"
+	@echo "make model-test         the reference model's own tests"
+	@echo "make place-slice        the slice through global placement"
+	@echo "make signoff            every level to GDS, then sign-off and the project's scripts"
+
+# Reference model
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Sign-off's function checks of both levels, side by side in folders of their own
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+
+signoff-function:
+	mkdir -p build/signoff
+	signoff run signoff/atu_top.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/atu_top.function -j 6 \
+	  > build/signoff-atu_top.function.log 2>&1 & top=$$!; \
+	signoff run signoff/atu_slice.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/atu_slice.function -j 6 \
+	  > build/signoff-atu_slice.function.log 2>&1 & slice=$$!; \
+	wait $$top; top_status=$$?; wait $$slice; slice_status=$$?; \
+	cat build/signoff-atu_top.function.log build/signoff-atu_slice.function.log; \
+	test $$top_status -eq 0 -a $$slice_status -eq 0
+
+# Floorplan and scan targets of the placed slice
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --targets flow/atu_slice/floorplan_targets.toml \
+	--config flow/atu_slice/config.mk $(addprefix --lef ,$(KIT_LEFS))
+
+check-floorplan: $(SLICE_BUILD)/3_place.def
+	$(FLOORPLAN_CHECK) --def $<
+
+# The same check on a copy whose first macro is turned R180 must fail.
+check-floorplan-fails: $(SLICE_BUILD)/3_place.def
+	mkdir -p build/check
+	sed '0,/fakeregfile_128x64 + FIXED \(.*\) \(N\|FN\) ;/s//fakeregfile_128x64 + FIXED \1 S ;/' $< > build/check/bad_orientation.def
+	! $(FLOORPLAN_CHECK) --def build/check/bad_orientation.def
+
+# The top's floorplan, on its placed DEF, outside CI
+check-floorplan-top: $(TOP_BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --targets flow/atu_top/floorplan_targets.toml \
+	  --config flow/atu_top/config.mk $(addprefix --lef ,$(KIT_LEFS)) --lef $(TOP_VIEWS)/atu_slice.lef --def $<
+
+# Constraints and taps before routing, at both levels
+early: $(SLICE_BUILD)/3_place.def $(TOP_SYNTH)/atu_top.v
+	signoff run signoff/atu_slice.toml --early $(SLICE_BUILD)/3_place.def
+	signoff run signoff/atu_top.toml --early $(TOP_SYNTH)/atu_top.v
+
+ci: model-test signoff-function place-slice check-floorplan check-floorplan-fails equiv-slice early

@@ -135,9 +135,12 @@ model checks.
      - high
      - An add group issues only after every older operation to its word has
        issued, and at least three issue slots after a store or add group to
-       its word, so every older write is in the result register, the write
-       record or memory.
-     - fixed in the plan
+       its word. Stage one of the accumulate takes the newest of the write on
+       the bank's write port in its own cycle, a record of the five writes
+       before it, and memory. The pipeline model found that without the live
+       write port a store three slots ahead was lost, so the port is part of
+       the record.
+     - fixed in the RTL
      - store_add, spacing, counterexamples, ``make model``
    * - C2
      - The LSU cannot use a same-cycle ready within the port budgets. With a
@@ -146,7 +149,7 @@ model checks.
      - high
      - All eight ``req_ready`` flops carry one condition, and the LSU holds
        valid whatever ready is, so a beat is accepted whole.
-     - fixed in the plan
+     - fixed in the RTL
      - workload, determinism, and the contract assertions in every run
    * - C3
      - The contract let the beats of two instructions interleave, which made
@@ -154,7 +157,7 @@ model checks.
      - high
      - The contract requires every beat of an instruction before the first
        beat of the next, in age order, and the testbench asserts it.
-     - fixed in the plan
+     - fixed in the contract
      - determinism, random, and the contract assertions in every run
    * - C4
      - Stores to one word ran at one per eight cycles, because a store waited
@@ -162,5 +165,5 @@ model checks.
      - medium
      - A store issues once every older operation to its word has issued. The
        fixed write time keeps the writes in order.
-     - fixed in the plan
+     - fixed in the RTL (160 stores to one word at 1.000 cycle each)
      - store_add, workload

@@ -31,7 +31,7 @@ A dash means the stage did not measure it.
      - 1,885
    * - trial_count_2
      - atu_slice
-     - see record
+     - 0ea3f41
      - synthesis
      - \-
      - \-
@@ -39,6 +39,56 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - 2,561
+   * - slice_layout_1
+     - atu_slice
+     - 5509a5d
+     - placement
+     - +57.1
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,949
+   * - slice_layout_1
+     - atu_slice
+     - 5509a5d
+     - clock tree
+     - +28.1
+     - 0
+     - +20.0
+     - \-
+     - \-
+     - 2,999
+   * - slice_layout_1
+     - atu_slice
+     - 5509a5d
+     - routing
+     - +10.3
+     - 0
+     - +19.1
+     - 0
+     - 0
+     - 3,023
+   * - slice_layout_1
+     - atu_slice
+     - 5509a5d
+     - sign-off slack (extracted)
+     - +21.4
+     - 0
+     - +16.9
+     - \-
+     - 0
+     - \-
+   * - top_place_1
+     - atu_top
+     - 3583c6d
+     - placement
+     - -21.9
+     - -163.7
+     - +0.7
+     - \-
+     - \-
+     - see record
 
 Records
 -------
@@ -46,3 +96,5 @@ Records
 .. toctree::
 
    trial_count
+   slice_layout_1
+   top_place_1

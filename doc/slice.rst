@@ -76,10 +76,6 @@ Ports
      - in
      - 2
      - leaf of an add in its quad (lane bits [1:0])
-   * - ``sreq_leaves``
-     - in
-     - 4
-     - leaves of the quad group, not used by the slice (see Quad groups)
    * - ``sreq_last``
      - in
      - 1
@@ -282,7 +278,8 @@ leaf, so at most one group per word is open at a time. When a leader issues,
 every valid follower of its word that is older than the leader belongs to its
 group. A follower of an older group would still have its own leader in the
 window, and that leader would block this one. The leader's ``older_same``
-row therefore marks its followers, and ``sreq_leaves`` is not needed.
+row therefore marks its followers, so the slice needs no mask of the group's
+leaves from the top.
 
 Take example 3 of that section, on one word holding 5.0. Lane 0 adds 1.0 (a
 follower), lane 1 loads, lane 2 adds 2.0 with ``sreq_last`` (the leader),

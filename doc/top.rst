@@ -297,8 +297,8 @@ pins. The ``sreq_`` outputs come straight from that register.
      - ``req_data``
    * - ``sreq_tag``
      - {collector slot of the beat, lane slot}
-   * - ``sreq_leaf``, ``sreq_leaves``, ``sreq_last``
-     - the entry's leaf and the tagger's marks
+   * - ``sreq_leaf``, ``sreq_last``
+     - the entry's leaf, and the tagger's mark of the group's highest leaf
 
 The payload register loads at each edge, and it holds zero in a cycle
 without a grant.

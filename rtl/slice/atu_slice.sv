@@ -14,7 +14,6 @@ module atu_slice (
   input  logic [31:0] sreq_data,
   input  logic [5:0]  sreq_tag,
   input  logic [1:0]  sreq_leaf,
-  input  logic [3:0]  sreq_leaves,
   input  logic        sreq_last,
 
   output logic        sret_valid,
@@ -35,11 +34,8 @@ module atu_slice (
   localparam int WRITE_DELAY  = 9;
   localparam int RECORD_DEPTH = GROUP_DELAY + 1;
 
-  // Group forming needs only the word and sreq_last, since the earlier leaves
-  // of a group are the open adds to its word. Scan chains are stitched after
-  // synthesis, so scan_in has no reader here.
+  // Scan chains are stitched after synthesis, so scan_in has no reader here.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] leaves_unused;
   logic [3:0] scan_in_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -75,12 +71,8 @@ module atu_slice (
   logic [10:0] write_word;
   logic [31:0] write_data;
 
-  // The op pipeline carries the same word and valid as the result register.
-  /* verilator lint_off UNUSEDSIGNAL */
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] result_data;
 
-  assign leaves_unused  = sreq_leaves;
   assign scan_in_unused = scan_in;
   assign scan_out       = 4'b0000;
 

@@ -36,7 +36,6 @@ module atu_req_port
   output logic [1:0][LANE_SLOTS-1:0][WORD_BITS-1:0] entry_word,
   output logic [1:0][LANE_SLOTS-1:0][31:0]         entry_data,
   output logic [1:0][LANE_SLOTS-1:0][1:0]          entry_leaf,
-  output logic [1:0][LANE_SLOTS-1:0][3:0]          entry_leaves,
   output logic [1:0][LANE_SLOTS-1:0]               entry_last,
   output logic [1:0][2:0]                          beat_collector,
 
@@ -163,7 +162,6 @@ module atu_req_port
 
     logic [LANE_SLOTS-1:0]                 add;
     logic [LANE_SLOTS-1:0][LANE_SLOTS-1:0] same_group;
-    logic [LANE_SLOTS-1:0][3:0]            leaves;
     logic [LANE_SLOTS-1:0]                 last;
 
     always_ff @(posedge beat_clk[b]) begin
@@ -201,12 +199,8 @@ module atu_req_port
     // leaf because lanes rise with the slot index.
     always_comb begin
       for (int i = 0; i < LANE_SLOTS; i++) begin
-        leaves[i] = '0;
-        last[i]   = add[i];
+        last[i] = add[i];
         for (int j = 0; j < LANE_SLOTS; j++) begin
-          if (same_group[i][j]) begin
-            leaves[i][lane[j][1:0]] = 1'b1;
-          end
           if (j > i && same_group[i][j]) begin
             last[i] = 1'b0;
           end
@@ -224,7 +218,6 @@ module atu_req_port
     assign entry_bank[b]     = bank;
     assign entry_word[b]     = word;
     assign entry_data[b]     = data;
-    assign entry_leaves[b]   = leaves;
     assign entry_last[b]     = last;
     assign beat_collector[b] = collector_slot;
   end

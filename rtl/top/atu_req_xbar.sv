@@ -15,7 +15,6 @@ module atu_req_xbar
   input  logic [1:0][LANE_SLOTS-1:0][WORD_BITS-1:0] entry_word,
   input  logic [1:0][LANE_SLOTS-1:0][31:0]          entry_data,
   input  logic [1:0][LANE_SLOTS-1:0][1:0]           entry_leaf,
-  input  logic [1:0][LANE_SLOTS-1:0][3:0]           entry_leaves,
   input  logic [1:0][LANE_SLOTS-1:0]                entry_last,
   input  logic [1:0][2:0]                           beat_collector,
 
@@ -26,7 +25,6 @@ module atu_req_xbar
   output logic [SLICES-1:0][31:0]                   sreq_data,
   output logic [SLICES-1:0][TAG_BITS-1:0]           sreq_tag,
   output logic [SLICES-1:0][1:0]                    sreq_leaf,
-  output logic [SLICES-1:0][3:0]                    sreq_leaves,
   output logic [SLICES-1:0]                         sreq_last
 );
 
@@ -37,7 +35,6 @@ module atu_req_xbar
   logic [SLICES-1:0][2:0]           pick_collector;
   logic [SLICES-1:0][2:0]           pick_lane;
   logic [SLICES-1:0][1:0]           pick_leaf;
-  logic [SLICES-1:0][3:0]           pick_leaves;
   logic [SLICES-1:0]                pick_last;
 
   // Multiplexers
@@ -50,7 +47,6 @@ module atu_req_xbar
       pick_collector[s] = '0;
       pick_lane[s]      = '0;
       pick_leaf[s]      = '0;
-      pick_leaves[s]    = '0;
       pick_last[s]      = 1'b0;
       for (int b = 0; b < 2; b++) begin
         for (int i = 0; i < LANE_SLOTS; i++) begin
@@ -61,7 +57,6 @@ module atu_req_xbar
             pick_collector[s] = pick_collector[s] | beat_collector[b];
             pick_lane[s]      = pick_lane[s] | 3'(i);
             pick_leaf[s]      = pick_leaf[s] | entry_leaf[b][i];
-            pick_leaves[s]    = pick_leaves[s] | entry_leaves[b][i];
             pick_last[s]      = pick_last[s] | entry_last[b][i];
           end
         end
@@ -85,15 +80,8 @@ module atu_req_xbar
       sreq_data[s]   <= pick_data[s];
       sreq_tag[s]    <= {pick_collector[s], pick_lane[s]};
       sreq_leaf[s]   <= pick_leaf[s];
-      sreq_leaves[s] <= pick_leaves[s];
       sreq_last[s]   <= pick_last[s];
     end
-  end
-
-  // Checks
-  for (genvar s = 0; s < SLICES; s++) begin : g_mark_check
-    add_has_own_leaf : assert property (@(posedge clk) disable iff (!rst_q)
-      (sreq_valid[s] && sreq_op[s] == SOP_ADD) |-> sreq_leaves[s][sreq_leaf[s]]);
   end
 
 endmodule

@@ -44,7 +44,6 @@ module atu_top
   logic [1:0][LANE_SLOTS-1:0][WORD_BITS-1:0]  entry_word;
   logic [1:0][LANE_SLOTS-1:0][31:0]           entry_data;
   logic [1:0][LANE_SLOTS-1:0][1:0]            entry_leaf;
-  logic [1:0][LANE_SLOTS-1:0][3:0]            entry_leaves;
   logic [1:0][LANE_SLOTS-1:0]                 entry_last;
   logic [1:0][2:0]                            beat_collector;
   logic                                       credits_full;
@@ -64,7 +63,6 @@ module atu_top
   logic [SLICES-1:0][31:0]                    sreq_data;
   logic [SLICES-1:0][TAG_BITS-1:0]            sreq_tag;
   logic [SLICES-1:0][1:0]                     sreq_leaf;
-  logic [SLICES-1:0][3:0]                     sreq_leaves;
   logic [SLICES-1:0]                          sreq_last;
   logic [SLICES-1:0]                          sret_valid;
   logic [SLICES-1:0][31:0]                    sret_data;
@@ -124,7 +122,6 @@ module atu_top
     .entry_word         (entry_word),
     .entry_data         (entry_data),
     .entry_leaf         (entry_leaf),
-    .entry_leaves       (entry_leaves),
     .entry_last         (entry_last),
     .beat_collector     (beat_collector),
     .collector_tail     (collector_tail),
@@ -161,7 +158,6 @@ module atu_top
     .entry_word     (entry_word),
     .entry_data     (entry_data),
     .entry_leaf     (entry_leaf),
-    .entry_leaves   (entry_leaves),
     .entry_last     (entry_last),
     .beat_collector (beat_collector),
     .sreq_valid     (sreq_valid),
@@ -170,7 +166,6 @@ module atu_top
     .sreq_data      (sreq_data),
     .sreq_tag       (sreq_tag),
     .sreq_leaf      (sreq_leaf),
-    .sreq_leaves    (sreq_leaves),
     .sreq_last      (sreq_last)
   );
 
@@ -238,7 +233,6 @@ module atu_top
     .sreq_data   (sreq_data[0]),
     .sreq_tag    (sreq_tag[0]),
     .sreq_leaf   (sreq_leaf[0]),
-    .sreq_leaves (sreq_leaves[0]),
     .sreq_last   (sreq_last[0]),
     .sret_valid  (sret_valid[0]),
     .sret_data   (sret_data[0]),
@@ -258,7 +252,6 @@ module atu_top
     .sreq_data   (sreq_data[1]),
     .sreq_tag    (sreq_tag[1]),
     .sreq_leaf   (sreq_leaf[1]),
-    .sreq_leaves (sreq_leaves[1]),
     .sreq_last   (sreq_last[1]),
     .sret_valid  (sret_valid[1]),
     .sret_data   (sret_data[1]),
@@ -278,7 +271,6 @@ module atu_top
     .sreq_data   (sreq_data[2]),
     .sreq_tag    (sreq_tag[2]),
     .sreq_leaf   (sreq_leaf[2]),
-    .sreq_leaves (sreq_leaves[2]),
     .sreq_last   (sreq_last[2]),
     .sret_valid  (sret_valid[2]),
     .sret_data   (sret_data[2]),
@@ -298,7 +290,6 @@ module atu_top
     .sreq_data   (sreq_data[3]),
     .sreq_tag    (sreq_tag[3]),
     .sreq_leaf   (sreq_leaf[3]),
-    .sreq_leaves (sreq_leaves[3]),
     .sreq_last   (sreq_last[3]),
     .sret_valid  (sret_valid[3]),
     .sret_data   (sret_data[3]),
@@ -318,7 +309,6 @@ module atu_top
     .sreq_data   (sreq_data[4]),
     .sreq_tag    (sreq_tag[4]),
     .sreq_leaf   (sreq_leaf[4]),
-    .sreq_leaves (sreq_leaves[4]),
     .sreq_last   (sreq_last[4]),
     .sret_valid  (sret_valid[4]),
     .sret_data   (sret_data[4]),
@@ -338,7 +328,6 @@ module atu_top
     .sreq_data   (sreq_data[5]),
     .sreq_tag    (sreq_tag[5]),
     .sreq_leaf   (sreq_leaf[5]),
-    .sreq_leaves (sreq_leaves[5]),
     .sreq_last   (sreq_last[5]),
     .sret_valid  (sret_valid[5]),
     .sret_data   (sret_data[5]),
@@ -358,7 +347,6 @@ module atu_top
     .sreq_data   (sreq_data[6]),
     .sreq_tag    (sreq_tag[6]),
     .sreq_leaf   (sreq_leaf[6]),
-    .sreq_leaves (sreq_leaves[6]),
     .sreq_last   (sreq_last[6]),
     .sret_valid  (sret_valid[6]),
     .sret_data   (sret_data[6]),
@@ -378,7 +366,6 @@ module atu_top
     .sreq_data   (sreq_data[7]),
     .sreq_tag    (sreq_tag[7]),
     .sreq_leaf   (sreq_leaf[7]),
-    .sreq_leaves (sreq_leaves[7]),
     .sreq_last   (sreq_last[7]),
     .sret_valid  (sret_valid[7]),
     .sret_data   (sret_data[7]),

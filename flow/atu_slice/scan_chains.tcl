@@ -73,6 +73,11 @@ proc stitch_scan_chains {block chains} {
     if {$old ne $previous} {
       if {$old ne "NULL"} {
         $port disconnect
+        # A tie net that other pins still read keeps the port's name, which a
+        # netlist reader would take for the port itself, so it is renamed.
+        if {[$old getName] eq [$port getName]} {
+          $old rename "scan_tie_[string map {[ _ ] {}} [$port getName]]"
+        }
         drop_unread_net $old
       }
       $port connect $previous

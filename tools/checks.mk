@@ -1,0 +1,6 @@
+# Simulator command line of the project's layout checks (flow/checks.mk)
+
+# $(call run-scan-sim,FILELIST,THREADS): the scan shift bench, four-state from X. The cell
+# models and the netlists carry no timescale, so it is given here.
+run-scan-sim = $(SIM) sim --timescale 1ns/1ps -f $(1) --top scan_shift_tb \
+	--threads $(2) --build-threads $(2)

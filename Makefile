@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+include flow/checks.mk
 include tools/unit_bench.mk
 include tools/bench.mk
 include tools/equiv.mk

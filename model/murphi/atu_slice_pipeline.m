@@ -2,10 +2,15 @@
 
 const
   -- Least issue spacing from a store or a group to a later group of the same
-  -- word. With a store spacing of 3 the group picks its operand one edge
-  -- before the store lands and adds to the older value, so the store needs 4.
-  STORE_TO_ADD_SPACING : 4;
+  -- word. Without the live write port, a store 3 slots ahead lands on the
+  -- edge that ends the group's stage one and is missed, so that configuration
+  -- needs a store spacing of 4.
+  STORE_TO_ADD_SPACING : 3;
   ADD_TO_ADD_SPACING : 3;
+
+  -- A load waits while a writer of its word issued in the last LOAD_WAIT
+  -- edges. With writes at E+9 it can issue on the edge the write lands.
+  LOAD_WAIT : 8;
 
   -- A plain compare of window positions orders a group at its first leaf,
   -- while the interface applies it at its highest leaf. This switch keeps the
@@ -17,9 +22,18 @@ const
   WINDOW : 3;
 
   -- pipeline ages, counted in edges after the issue edge
-  WRITE_AGE : 8;
-  STAGE_ONE_AGE : 5;
-  RECORD_DEPTH : 5;
+  WRITE_AGE : 9;
+  STAGE_ONE_AGE : 6;
+
+  -- Accumulate sources ahead of memory. The live write port gives stage one
+  -- the store or group that lands at the end of its cycle. The earlier timing
+  -- had no live port and took the same write from its result register, which
+  -- holds groups only. RECORD_DEPTH counts the live port, so the registered
+  -- record is one entry shorter.
+  LIVE_WRITE_PORT : true;
+  RESULT_REGISTER_SOURCE : false;
+  RECORD_DEPTH : 6;
+  HISTORY_DEPTH : RECORD_DEPTH - (LIVE_WRITE_PORT ? 1 : 0);
 
 type
   RequestId : 0..REQUESTS-1;
@@ -28,7 +42,8 @@ type
   WindowIndex : 1..WINDOW;
   WindowCount : 0..WINDOW;
   PipeAge : 0..WRITE_AGE-1;
-  RecordIndex : 0..RECORD_DEPTH-1;
+  HistoryIndex : 0..HISTORY_DEPTH-1;
+  WriterDistance : 0..WRITE_AGE;
 
   -- ADD_OPEN and ADD_CLOSE are the first and last leaf of a two-leaf group,
   -- ADD_LONE a group of one leaf.
@@ -80,7 +95,7 @@ var
   window_count : WindowCount;
   window : array [WindowIndex] of Entry;
   pipe : array [PipeAge] of Stage;
-  writes : array [RecordIndex] of Write;
+  writes : array [HistoryIndex] of Write;
   memory : array [Word] of Value;
 
 -- Program
@@ -259,7 +274,7 @@ begin
   switch window[e].kind
     case LOAD:
       return !OlderInWindow(e, true)
-             & !WriterInPipe(w, WRITE, WRITE_AGE) & !WriterInPipe(w, GROUP, WRITE_AGE);
+             & !WriterInPipe(w, WRITE, LOAD_WAIT) & !WriterInPipe(w, GROUP, LOAD_WAIT);
     case STORE:
       return !OlderInWindow(e, false);
     case ADD_LONE, ADD_OPEN:
@@ -319,7 +334,7 @@ begin
   for a : PipeAge do
     ClearStage(pipe[a]);
   endfor;
-  for k : RecordIndex do
+  for k : HistoryIndex do
     undefine writes[k];
     writes[k].busy := false;
   endfor;
@@ -394,10 +409,11 @@ ruleset arrive : boolean do
   var selected : WindowCount;
       issued : Stage;
       landing : Write;
+      supplier : Write;
+      distance : WriterDistance;
       operand : Value;
       w : Word;
       found : boolean;
-      source : 0..RECORD_DEPTH+1;
   begin
     selected := OldestEligible();
 
@@ -410,36 +426,61 @@ ruleset arrive : boolean do
       endif;
     endif;
 
-    -- accumulate stage one: result register, then write record, then memory
+    -- write landing at this edge
+    undefine landing;
+    landing.busy := false;
+    if pipe[WRITE_AGE - 1].busy & pipe[WRITE_AGE - 1].op != READ then
+      landing.busy := true;
+      landing.op := pipe[WRITE_AGE - 1].op;
+      landing.word := pipe[WRITE_AGE - 1].word;
+      if pipe[WRITE_AGE - 1].op = WRITE then
+        Restart(landing.value, pipe[WRITE_AGE - 1].id);
+      else
+        landing.value := pipe[WRITE_AGE - 1].value;
+      endif;
+    endif;
+
+    -- accumulate stage one: write port, then write record, then memory
     if pipe[STAGE_ONE_AGE - 1].busy & pipe[STAGE_ONE_AGE - 1].op = GROUP then
       w := pipe[STAGE_ONE_AGE - 1].word;
-      operand := pipe[STAGE_ONE_AGE - 1].value;
-      found := false;
-      source := RECORD_DEPTH + 1;
-      if pipe[WRITE_AGE - 1].busy then
-        if pipe[WRITE_AGE - 1].op = GROUP & pipe[WRITE_AGE - 1].word = w then
-          operand := pipe[WRITE_AGE - 1].value;
-          found := true;
-          source := RECORD_DEPTH;
+      undefine supplier;
+      supplier.busy := false;
+      distance := 0;
+      if landing.busy then
+        if landing.word = w & (LIVE_WRITE_PORT | (RESULT_REGISTER_SOURCE & landing.op = GROUP)) then
+          supplier := landing;
+          distance := WRITE_AGE - STAGE_ONE_AGE;
         endif;
       endif;
       -- writes[k] landed k + 1 edges before the coming one. Only writes that
       -- landed at or after the group's read qualify.
-      for k : RecordIndex do
-        if !found & k <= STAGE_ONE_AGE - 2 & writes[k].busy then
+      for k : HistoryIndex do
+        if !supplier.busy & k <= STAGE_ONE_AGE - 2 & writes[k].busy then
           if writes[k].word = w then
-            operand := writes[k].value;
-            found := true;
-            source := k;
+            supplier := writes[k];
+            distance := WRITE_AGE - STAGE_ONE_AGE + 1 + k;
           endif;
         endif;
       endfor;
-      cover "operand from the result register, writer 3 issues back" source = RECORD_DEPTH;
-      cover "operand from the record, writer 4 issues back" source = 0;
-      cover "operand from the record, writer 5 issues back" source = 1;
-      cover "operand from the record, writer 6 issues back" source = 2;
-      cover "operand from the record, writer 7 issues back" source = 3;
-      cover "operand from the record, written by a store" source < RECORD_DEPTH & writes[source].op = WRITE;
+      if supplier.busy then
+        operand := supplier.value;
+      else
+        operand := pipe[STAGE_ONE_AGE - 1].value;
+      endif;
+
+      -- Covers of a source that the configuration lacks count as hit.
+      cover "operand from the write port, written by a group"
+        distance = WRITE_AGE - STAGE_ONE_AGE & supplier.op = GROUP;
+      cover "operand from the live write port, written by a store"
+        !LIVE_WRITE_PORT | (distance = WRITE_AGE - STAGE_ONE_AGE & supplier.op = WRITE);
+      cover "operand from the record, writer 4 issues back" distance = 4;
+      cover "operand from the record, writer 5 issues back" distance = 5;
+      cover "operand from the record, writer 6 issues back" distance = 6;
+      cover "operand from the record, writer 7 issues back" distance = 7;
+      cover "operand from the record, write that landed at the group's read"
+        distance = WRITE_AGE - 1;
+      cover "operand from the record, written by a store"
+        distance > WRITE_AGE - STAGE_ONE_AGE & supplier.op = WRITE;
       Append(operand, GroupToken(pipe[STAGE_ONE_AGE - 1].id, pipe[STAGE_ONE_AGE - 1].mate));
       pipe[STAGE_ONE_AGE - 1].value := operand;
     endif;
@@ -451,33 +492,25 @@ ruleset arrive : boolean do
         assert Matches(memory[w], w, pipe[0].id) "load returned a value other than the reference";
       elsif pipe[0].op = GROUP then
         pipe[0].value := memory[w];
-        cover "group reads memory, writer 8 issues back"
+        cover "group reads a write that landed on the edge before"
           writes[0].busy & writes[0].word = w & writes[0].op = GROUP;
       endif;
     endif;
 
     -- bank write and write record
-    undefine landing;
-    landing.busy := false;
-    if pipe[WRITE_AGE - 1].busy & pipe[WRITE_AGE - 1].op != READ then
-      w := pipe[WRITE_AGE - 1].word;
-      landing.busy := true;
-      landing.op := pipe[WRITE_AGE - 1].op;
-      landing.word := w;
-      if pipe[WRITE_AGE - 1].op = WRITE then
-        Restart(landing.value, pipe[WRITE_AGE - 1].id);
-      else
-        landing.value := pipe[WRITE_AGE - 1].value;
-      endif;
-      memory[w] := landing.value;
+    if landing.busy then
+      memory[landing.word] := landing.value;
     endif;
-    for k := RECORD_DEPTH - 1 to 1 by -1 do
+    for k := HISTORY_DEPTH - 1 to 1 by -1 do
       writes[k] := writes[k - 1];
     endfor;
     writes[0] := landing;
 
     -- issue
     cover "load passes an older window entry" selected > 1 & window[selected].kind = LOAD;
+    cover "load issues on the edge its writer lands"
+      LOAD_WAIT >= WRITE_AGE
+      | (selected > 0 & window[selected].kind = LOAD & landing.busy & landing.word = window[selected].word);
     cover "group issues past an operation between its leaves"
       selected > 0 & window[selected].kind = ADD_OPEN & window[selected].mate > window[selected].id + 1;
     ClearStage(issued);

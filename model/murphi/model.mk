@@ -14,7 +14,8 @@ MURPHI_CFLAGS := -O2 -mcx16
 # fail, the failure it must report.
 MURPHI_RUNS := messages_one_slice messages_one_slice_eco \
   messages_two_slices messages_two_slices_eco \
-  pipeline pipeline_store_spacing_3 pipeline_group_at_first_leaf
+  pipeline pipeline_plan_timing_spacing_4 pipeline_store_spacing_3 \
+  pipeline_no_live_port pipeline_group_at_first_leaf
 
 murphi_messages_one_slice_MODEL := atu_messages
 murphi_messages_one_slice_SET :=
@@ -28,19 +29,33 @@ murphi_messages_two_slices_SET := TWO_SLICES=true
 murphi_messages_two_slices_eco_MODEL := atu_messages
 murphi_messages_two_slices_eco_SET := TWO_SLICES=true CREDIT_ECO=true
 
+# The pipeline model defaults to the slice as built: writes at E+9, stage one
+# ending at E+6 and the live write port, with a spacing of 3 after stores and
+# groups alike.
 murphi_pipeline_MODEL := atu_slice_pipeline
 murphi_pipeline_SET :=
 
-# The two rule readings that fail must go on failing on the data check. One
+MURPHI_PLAN_TIMING := WRITE_AGE=8 STAGE_ONE_AGE=5 RECORD_DEPTH=5 \
+  LIVE_WRITE_PORT=false RESULT_REGISTER_SOURCE=true
+
+murphi_pipeline_plan_timing_spacing_4_MODEL := atu_slice_pipeline
+murphi_pipeline_plan_timing_spacing_4_SET := $(MURPHI_PLAN_TIMING) STORE_TO_ADD_SPACING=4
+
+# The rule readings that fail must go on failing on the data check. One
 # thread keeps the search order, and so the trace, the same from run to run.
 murphi_pipeline_store_spacing_3_MODEL := atu_slice_pipeline
-murphi_pipeline_store_spacing_3_SET := STORE_TO_ADD_SPACING=3 REQUESTS=3
+murphi_pipeline_store_spacing_3_SET := $(MURPHI_PLAN_TIMING) REQUESTS=3
 murphi_pipeline_store_spacing_3_EXPECT := invariant "memory matches the reference when drained" failed
 murphi_pipeline_store_spacing_3_THREADS := 1
 
+murphi_pipeline_no_live_port_MODEL := atu_slice_pipeline
+murphi_pipeline_no_live_port_SET := LIVE_WRITE_PORT=false RECORD_DEPTH=5 REQUESTS=3
+murphi_pipeline_no_live_port_EXPECT := invariant "memory matches the reference when drained" failed
+murphi_pipeline_no_live_port_THREADS := 1
+
 murphi_pipeline_group_at_first_leaf_MODEL := atu_slice_pipeline
 murphi_pipeline_group_at_first_leaf_SET := GROUP_AT_FIRST_LEAF=true REQUESTS=3
-murphi_pipeline_group_at_first_leaf_EXPECT := invariant "memory matches the reference when drained" failed
+murphi_pipeline_group_at_first_leaf_EXPECT := load returned a value other than the reference
 murphi_pipeline_group_at_first_leaf_THREADS := 1
 
 # Settings are NAME=VALUE pairs applied to the constant lines of the model.

@@ -8,6 +8,7 @@ module atu_arbiter
 (
   input  logic                                  clk,
   input  logic                                  rst_q,
+  input  logic                                  rst_n,
 
   // Stored beats
   input  logic [1:0][LANE_SLOTS-1:0]            pending,
@@ -120,12 +121,14 @@ module atu_arbiter
   end
 
   // Checks
+  // The checks also wait for the reset pin, because the registers start in any
+  // state and rst_q can read high at the first edge before a reset has acted.
   for (genvar b = 0; b < 2; b++) begin : g_done_check
-    done_matches_sent : assert property (@(posedge clk) disable iff (!rst_q) beat_done[b] == ~|(pending[b] & ~sent[b]));
+    done_matches_sent : assert property (@(posedge clk) disable iff (!rst_q || !rst_n) beat_done[b] == ~|(pending[b] & ~sent[b]));
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit_check
-    credit_bound : assert property (@(posedge clk) disable iff (!rst_q) credits[s] <= CREDIT_BITS'(WINDOW_DEPTH));
+    credit_bound : assert property (@(posedge clk) disable iff (!rst_q || !rst_n) credits[s] <= CREDIT_BITS'(WINDOW_DEPTH));
   end
 
 endmodule

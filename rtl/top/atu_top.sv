@@ -140,6 +140,7 @@ module atu_top
   atu_arbiter u_arbiter (
     .clk           (clk),
     .rst_q         (rst_q),
+    .rst_n         (rst_n),
     .pending       (pending),
     .held_next     (held_next),
     .entry_bank    (entry_bank),

@@ -79,6 +79,16 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - \-
+   * - slice_signoff_1
+     - atu_slice
+     - 5509a5d
+     - sign-off (whole)
+     - +21.4
+     - 0
+     - +16.9
+     - \-
+     - 0
+     - 2,970
    * - top_place_1
      - atu_top
      - 3583c6d
@@ -97,4 +107,5 @@ Records
 
    trial_count
    slice_layout_1
+   slice_signoff_1
    top_place_1

@@ -114,3 +114,19 @@ check-vt-slice-fails:
 check-vt-top:
 	$(PYTHON) scripts/vt_share.py --def $(TOP_CHECK_DEF) $(addprefix --lef ,$(KIT_LEFS) $(TOP_VIEWS)/atu_slice.lef) \
 	  --limit $(SLVT_LIMIT)
+
+# No control output of the top is unknown after reset, in a four-state run of the RTL
+RESET_X_DIR := build/checks/reset_x
+
+check-reset-x:
+	mkdir -p $(RESET_X_DIR)
+	$(MAKE) --no-print-directory -f tools/bench.mk BENCH_DIR=$(RESET_X_DIR) $(RESET_X_DIR)/ICGx1_ASAP7_75t_R.v
+	python3 -c 'import json; print("\n".join(json.load(open("designs/atu_top.json"))["files"]))' > $(RESET_X_DIR)/files.f
+	printf '%s\n' tb/models/fakeregfile_128x64.sv $(RESET_X_DIR)/ICGx1_ASAP7_75t_R.v tb/checks/atu_reset_x_tb.sv >> $(RESET_X_DIR)/files.f
+	$(call run-reset-x,$(RESET_X_DIR)/files.f) > $(RESET_X_DIR)/sim.log 2>&1; status=$$?; \
+	  tail -n 3 $(RESET_X_DIR)/sim.log; grep -q '^RESET X PASS' $(RESET_X_DIR)/sim.log && test $$status -eq 0
+
+# The same run with unknown requests after reset must fail
+check-reset-x-fails: check-reset-x
+	$(call run-reset-x,$(RESET_X_DIR)/files.f,+unknown_request) > $(RESET_X_DIR)/unknown.log 2>&1; \
+	  tail -n 2 $(RESET_X_DIR)/unknown.log; ! grep -q '^RESET X PASS' $(RESET_X_DIR)/unknown.log

@@ -89,6 +89,36 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - 2,970
+   * - slice_layout_2
+     - atu_slice
+     - dd0c508
+     - placement
+     - +51.8
+     - 0
+     - \-
+     - \-
+     - \-
+     - 5,157 with macros
+   * - slice_layout_2
+     - atu_slice
+     - dd0c508
+     - clock tree
+     - +25.9
+     - 0
+     - +20.0
+     - \-
+     - \-
+     - 5,223 with macros
+   * - slice_layout_2
+     - atu_slice
+     - dd0c508
+     - routing
+     - +18.8
+     - 0
+     - +20.0
+     - \-
+     - \-
+     - 5,230 with macros
    * - top_place_1
      - atu_top
      - 3583c6d
@@ -99,6 +129,16 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - see record
+   * - top_place_2
+     - atu_top
+     - dd0c508
+     - placement
+     - +32.4
+     - 0
+     - +0.7
+     - \-
+     - \-
+     - 4,784
 
 Records
 -------
@@ -109,3 +149,4 @@ Records
    slice_layout_1
    slice_signoff_1
    top_place_1
+   top_place_2

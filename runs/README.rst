@@ -119,6 +119,16 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - 5,230 with macros
+   * - slice_signoff_2
+     - atu_slice
+     - dd0c508
+     - sign-off (whole)
+     - +31.1
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,931
    * - top_place_1
      - atu_top
      - 3583c6d
@@ -148,5 +158,6 @@ Records
    trial_count
    slice_layout_1
    slice_signoff_1
+   slice_signoff_2
    top_place_1
    top_place_2

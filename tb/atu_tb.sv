@@ -10,7 +10,7 @@ module atu_tb;
   localparam real RESET_SYNC_NS    = 15.0;
   localparam int  LATENCY_BOUND    = 8;
   localparam int  DRAIN_CYCLES     = 1000;
-  localparam int  WATCHDOG_CYCLES  = 15000;
+  localparam int  WATCHDOG_CYCLES  = 30000;
 
   // Clocks
 

@@ -1,5 +1,8 @@
 // Runs of the ATU testbench, one task each, included into atu_tb
 
+  // Cold words of a bank in the window stress, above its hot word
+  localparam int WINDOW_COLD_WORDS = 40;
+
   typedef struct {
     bit          active;
     logic [2:0]  op;
@@ -104,7 +107,8 @@
     $display("FIGURE load_latency_cycles %0d", max_latency);
   endtask
 
-  // One instruction list under different beat cuts, stalls and bank conflicts
+  // One instruction list under different beat cuts, stalls and bank conflicts,
+  // then full sort windows
   task automatic test_determinism();
     localparam int INSTRUCTIONS = 48;
     localparam int HOT = 16;
@@ -194,6 +198,8 @@
     end
     junk_fields = 1'b0;
     verify_range(OTHER_BASE, 512);
+
+    window_stress(160);
   endtask
 
   // Same-word groups at every spacing from one to ten cycles, with other
@@ -201,7 +207,7 @@
   // port holds a beat until its last request has gone to its bank, so only a
   // one-leaf first group (shapes 0 to 2) keeps it at full rate and the groups
   // exactly that far apart. Shapes 3 to 5 have larger groups and crowded beats
-  // between, and let the port stall.
+  // between, and let the port stall. The run ends with full sort windows.
   task automatic test_spacing();
     localparam int BASE = 12000;
     localparam int CASES = 60;
@@ -303,6 +309,8 @@
       if (achieved[spacing] == 0)
         fail($sformatf("no one-leaf group was followed by another %0d cycles later", spacing));
     verify_range(BASE, 64 * CASES);
+
+    window_stress(160);
   endtask
 
   // Adds against stores at full rate, and a run of stores to one word
@@ -889,7 +897,7 @@
                              : "tests/cases/fp_corners_returns.hex", 1);
   endtask
 
-  // Random mixed traffic with bank and word conflicts
+  // Random mixed traffic with bank and word conflicts, then full sort windows
   task automatic test_random();
     localparam int BASE = 10000;
     localparam int POOL = 512;
@@ -930,6 +938,95 @@
     drain();
     junk_fields = 1'b0;
     verify_range(BASE, POOL);
+
+    window_stress(160);
+  endtask
+
+  // One quad of a window stress beat, mostly on the bank's hot word at
+  // bank_base. A whole quad is a group of lanes 0 and 3 with adds, loads or
+  // stores between them. The others are a group split by a load or store, a
+  // writer with loads behind it, or loose requests that also reach the cold
+  // words above the hot one.
+  function automatic void window_quad(int first_lane, int bank_base, bit whole);
+    int shape;
+
+    shape = rng.below(100);
+    if (whole) begin
+      traffic.lane(first_lane, OP_ADD, bank_base, rng.float_near(-3, 3));
+      for (int leaf = 1; leaf < 3; leaf++) begin
+        int pick;
+        logic [2:0] op;
+        pick = rng.below(100);
+        op = (pick < 40) ? OP_ADD : (pick < 90) ? OP_LOAD : OP_STORE;
+        traffic.lane(first_lane + leaf, op, bank_base, rng.float_near(-3, 3));
+      end
+      traffic.lane(first_lane + 3, OP_ADD, bank_base, rng.float_near(-3, 3));
+    end else if (shape < 45) begin
+      int split;
+      logic [2:0] op;
+      split = rng.range(1, 2);
+      for (int leaf = 0; leaf < split; leaf++)
+        traffic.lane(first_lane + leaf, OP_ADD, bank_base, rng.float_near(-3, 3));
+      op = rng.chance(20) ? OP_STORE : OP_LOAD;
+      traffic.lane(first_lane + split, op, bank_base, rng.float_near(-3, 3));
+      traffic.lane(first_lane + split + 1, OP_ADD, bank_base, rng.float_near(-3, 3));
+      if (split == 1 && rng.chance(70))
+        traffic.lane(first_lane + 3, OP_LOAD, bank_base, 32'd0);
+    end else if (shape < 70) begin
+      logic [2:0] op;
+      op = rng.chance(20) ? OP_STORE : OP_ADD;
+      traffic.lane(first_lane, op, bank_base, rng.float_near(-3, 3));
+      for (int leaf = 1; leaf < 4; leaf++)
+        if (rng.chance(85))
+          traffic.lane(first_lane + leaf, OP_LOAD, bank_base, 32'd0);
+    end else begin
+      for (int leaf = 0; leaf < 4; leaf++) begin
+        int word;
+        logic [2:0] op;
+        if (!rng.chance(80))
+          continue;
+        op = random_op(45, 15);
+        word = rng.chance(40) ? bank_base + 8 * rng.range(1, WINDOW_COLD_WORDS) : bank_base;
+        traffic.lane(first_lane + leaf, op, word, rng.float_near(-3, 3));
+      end
+    end
+  endfunction
+
+  // Sort windows held full, one pair of banks at a time. Every instruction is
+  // a single beat of eight lanes on one bank, and banks b and b+4 take turns.
+  // Each of the two slices then receives a request in every cycle it has a
+  // credit for, and as most requests wait on the hot word, its window fills
+  // to all 24 entries and stays there. In the second half of each bank's beats
+  // every quad is whole, which keeps groups in fixed blocks of entries and
+  // brings leaders with their followers onto the top entries too.
+  task automatic window_stress(int beats_per_bank);
+    localparam int BASE = 11008;
+    localparam int WORDS = 8 * (1 + WINDOW_COLD_WORDS);
+    int first_cycle;
+    int first_beat;
+
+    store_range(BASE, WORDS);
+    drain();
+
+    first_cycle = cycle;
+    first_beat = scoreboard.beat_count;
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int beat = 0; beat < 2 * beats_per_bank; beat++) begin
+        int bank;
+        int first_lane;
+        bank = pair + 4 * (beat % 2);
+        first_lane = 8 * rng.below(4);
+        while (traffic.active_lanes() == 0) begin
+          window_quad(first_lane, BASE + bank, beat >= beats_per_bank);
+          window_quad(first_lane + 4, BASE + bank, beat >= beats_per_bank);
+        end
+        traffic.issue(atu_traffic::PACK_NATURAL);
+      end
+      drain();
+    end
+    $display("window stress: %0d beats in %0d cycles", scoreboard.beat_count - first_beat,
+             cycle - first_cycle);
+    verify_range(BASE, WORDS);
   endtask
 
   // Counterexamples of the protocol models, replayed

@@ -51,6 +51,38 @@ def near_pair(rng):
     return a, b
 
 
+def cancelling_pair(rng, place, distance, borrow):
+    """Operands of opposite sign whose exact sum has its leading one `place`
+    bits above the lowest bit of the aligned significands.
+
+    With distance 0 both share an exponent and place runs from 3 to 25. With
+    distance 1 the smaller operand is one exponent below and place runs from
+    2 to 25. With borrow set, the bits below that leading one are smaller in
+    the larger operand than in the other, so the subtraction borrows into it.
+    A borrow needs a place above the lowest one and below 25.
+    """
+    low = 3 if distance == 0 else 2
+    while True:
+        exponent = rng.randint(100, 150)
+        delta = rng.randrange(1 << (place - low), 1 << (place - low + 1))
+        if distance == 0:
+            larger = rng.randrange((1 << 23) + delta, 1 << 24)
+            smaller = larger - delta
+            larger_aligned, smaller_aligned = larger, smaller
+        else:
+            delta = min(delta, 1 << 23)
+            larger = (1 << 23) + rng.randrange(0, (delta + 1) // 2)
+            smaller = 2 * larger - delta
+            larger_aligned, smaller_aligned = 2 * larger, smaller
+        below = 1 << (place - low)
+        if (larger_aligned % below < smaller_aligned % below) == borrow:
+            break
+    sign = rng.getrandbits(1)
+    a = (sign << 31) | (exponent << 23) | (larger & 0x7FFFFF)
+    b = ((sign ^ 1) << 31) | ((exponent - distance) << 23) | (smaller & 0x7FFFFF)
+    return (a, b) if rng.getrandbits(1) else (b, a)
+
+
 class CaseList:
     """Instructions cut into beats as lanes 8j to 8j+7, slot = lane mod 8."""
 
@@ -129,6 +161,36 @@ def fp_corner_list(rng):
         if rng.random() < 0.15:
             leaves[rng.randrange(4)] = rng.choice(SPECIAL)
         quads.append((word, leaves))
+
+    # Massive cancellation in each adder of every bank's tree and in the
+    # accumulate. Eight consecutive words cover the eight banks. Leaves 2 and 3
+    # meet every place of the leading one at both distances, with and without
+    # a borrow into it, on every bank, and the other adders meet each place
+    # once a bank. Words start at +0 where that lets the small sum stand alone.
+    cancel_rng = random.Random(20261222)
+    for distance in (0, 1):
+        for place in range(3 - distance, 26):
+            for borrow in (False, True):
+                if borrow and place in (3 - distance, 25):
+                    continue
+                for _ in range(8):
+                    word = cases.word()
+                    stores.append((STORE, word, 0x00000000))
+                    pair = cancelling_pair(cancel_rng, place, distance, borrow)
+                    quads.append((word, [None, None, *pair]))
+    for place in range(4, 26):
+        for shape in ("low", "quad", "memory"):
+            for _ in range(8):
+                distance = cancel_rng.getrandbits(1)
+                borrow = place < 25 and bool(cancel_rng.getrandbits(1))
+                a, b = cancelling_pair(cancel_rng, place, distance, borrow)
+                word = cases.word()
+                if shape == "memory":
+                    stores.append((STORE, word, a))
+                    quads.append((word, [b, None, None, None]))
+                else:
+                    stores.append((STORE, word, 0x00000000))
+                    quads.append((word, [a, b, None, None] if shape == "low" else [None, a, b, None]))
 
     # Store and load of patterns that no add may touch
     patterns = [0x7FA00000, 0xFFC00001, 0x00000001, 0x807FFFFF, 0x80000000, 0x7F800001]

@@ -161,3 +161,4 @@ Records
    slice_signoff_2
    top_place_1
    top_place_2
+   mutants_1

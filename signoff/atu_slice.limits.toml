@@ -24,3 +24,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 10610                    # outline at RTL freeze, 121.68 x 87.188 um, from 46% starting utilization at 1.4:1

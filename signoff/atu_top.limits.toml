@@ -68,3 +68,7 @@ max = 3.0                      # one group per three cycles on a chain to one wo
 [[goal]]
 figure = "bench_load_latency_cycles"
 max = 8.0                      # a conflict-free load returns within eight cycles
+
+[[goal]]
+figure = "die_area_um2"
+max = 124894                   # outline at RTL freeze, 534.762 x 233.55 um: two rows of four slices, spine, channels of at most 12 um

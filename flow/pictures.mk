@@ -1,0 +1,28 @@
+# Pictures of the routed slice and top (make pictures), redrawn from the final DEFs on every
+# call. The PNGs in runs/ are copies of these.
+
+PICTURES        := build/pictures
+PICTURE_WIDTH   := 900
+PICTURE_OPACITY := 0.6
+
+# Each level is drawn three times as wide as kept and then scaled down, because the GUI
+# leaves out cells under about a pixel high. The wires are laid over the cells at
+# PICTURE_OPACITY, so the cells stay visible under dense routing.
+#
+# $(call routed-picture,NAME,DEF,LEFS)
+routed-picture = test -f $(2) || { echo "pictures: no routed layout $(2)"; exit 1; }; \
+	DEF_FILE=$(2) MACRO_LEFS="$(3)" IMAGE_WIDTH=$$(( 3 * $(PICTURE_WIDTH) )) \
+	  CELLS_IMAGE=$(PICTURES)/$(1).cells.png WIRES_IMAGE=$(PICTURES)/$(1).wires.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads 2 flow/routed_image.tcl \
+	  > $(PICTURES)/$(1).log 2>&1 || { tail -n 5 $(PICTURES)/$(1).log; exit 1; }; \
+	magick $(PICTURES)/$(1).cells.png \
+	  \( $(PICTURES)/$(1).wires.png -transparent black -channel A -evaluate multiply $(PICTURE_OPACITY) +channel \) \
+	  -compose over -composite -resize $(PICTURE_WIDTH)x -alpha off -colors 256 -strip PNG8:$(PICTURES)/$(1).png; \
+	echo "$(PICTURES)/$(1).png from $(2)"
+
+.PHONY: pictures
+
+pictures:
+	mkdir -p $(PICTURES)
+	@$(call routed-picture,atu_top_routed,$(TOP_BUILD)/6_final.def,$(TOP_VIEWS)/atu_slice.lef)
+	@$(call routed-picture,atu_slice_routed,$(SLICE_BUILD)/6_final.def,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef)

@@ -796,7 +796,7 @@
   // returns. Every word is stored before it is used, so each pass gives the
   // same returns. Ages are renumbered to go on from the bench's own.
   task automatic replay_cases(string beat_file, string return_file, int passes);
-    localparam int MAX_BEATS = 2048;
+    localparam int MAX_BEATS = 4096;
     beat_t        beats [MAX_BEATS];
     logic [255:0] model_returns [MAX_BEATS];
     int           beat_count;

@@ -4,8 +4,16 @@
 import argparse
 import os
 import random
+import sys
 
 import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tests", "cases"))
+
+from atu_model import fp32_add  # noqa: E402
+from fp_reach import reach_pairs  # noqa: E402
 
 QUIET_NAN = 0x7FC00000
 MAX_NORMAL = 0x7F7FFFFF
@@ -116,7 +124,20 @@ def directed_pairs():
     pairs += [(two, 0xBFFFFFFF), (0x40000001, 0xBFFFFFFF), (0x40000000, 0xBF7FFFFF),
               (0x3F800000, 0xBF7FFFFF), (0x00800000, 0x80FFFFFF)]
 
+    # Rounding carries into the exponent, the alignment clamp, every sticky position
+    pairs += reach_pairs(full=True)
+
     return pairs
+
+
+# The directed pairs take their sums from the reference model, and the numpy
+# add must agree with it there
+def check_directed(pairs):
+    a = np.array([p[0] for p in pairs], dtype=np.uint32)
+    b = np.array([p[1] for p in pairs], dtype=np.uint32)
+    for (x, y), fast in zip(pairs, fp_add(a, b)):
+        if int(fast) != fp32_add(x, y):
+            raise SystemExit(f"numpy and the model differ on {x:08x} + {y:08x}")
 
 
 class OperandSource:
@@ -208,6 +229,7 @@ class OperandSource:
 
 def write_pairs(path, source):
     pairs = directed_pairs()
+    check_directed(pairs)
     pairs += [source.pair() for _ in range(RANDOM_PAIRS)]
     a = np.array([p[0] for p in pairs], dtype=np.uint32)
     b = np.array([p[1] for p in pairs], dtype=np.uint32)

@@ -4,20 +4,30 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it, and was then fixed. Rows R1 to R11 come from the first review, and rows
-C1 to C4 from a second review of the ordering and port rules. The last column
-names the testbench runs that cover each case, and ``make model`` for the
-model checks.
+C1 to C4 from a second review of the ordering and port rules. Every fix is in
+the RTL frozen at commit dd0c508, except R9's, which belongs to the credit ECO
+(``eco/credit.patch``), not yet built.
+
+The last two columns name what covers each case on the final design and how
+it came out. Test names are the testbench's (``+test=NAME``). Both whole
+sign-off runs, slice_signoff_3 and top_signoff_1, ran all twelve tests on the
+RTL and on the synthesized and final netlists, and every one passed. The LSU
+contract checker is active in every test. The Murphi runs are those of
+``make model``, with the results listed in "Murphi models of the ordering
+protocol" (section "Running"). They check the protocol's rules, not the RTL
+itself. We also ran the twelve tests in Verilator on commit ca3f0a6, and
+again on commit de9c64c with ``eco/credit.patch`` applied. All passed in both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 9 13
+   :widths: 5 32 7 26 20 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
-     - Status
      - Covered by
+     - Result
    * - R1
      - A warp's 32 lanes each add 1.0 to one word. A group read memory as it
        left the window but chose its operand five cycles later, when the
@@ -29,8 +39,8 @@ model checks.
        later edge. Stage one takes the newest older value of its word from
        the result register or a record of the writes that landed after its
        read.
-     - fixed in the plan
-     - spacing, counterexamples, ``make model``
+     - spacing, counterexamples, Murphi ``pipeline``
+     - passed
    * - R2
      - With one slot register per lane, a registered ``req_ready`` could not
        know that this cycle's request would leave, so each lane took a
@@ -39,8 +49,8 @@ model checks.
      - high
      - Two entries per lane slot, with ready meaning at most one entry held
        after the edge.
-     - fixed in the plan
-     - workload (lane operations per cycle)
+     - workload, 8.000 lane operations per cycle against at least 7.95
+     - passed
    * - R3
      - A station took a packet with hop count zero and passed it on still at
        zero, so every later station took it too. A read of station 10 on a
@@ -48,8 +58,9 @@ model checks.
      - high
      - Every station decrements every packet, a taken packet leaves at 127,
        and a ring has at most 127 stations.
-     - fixed in the plan
-     - ring
+     - ring (a taken packet leaves at 127, a passed one one lower). The
+       bench has one station, so a long ring is not simulated.
+     - passed
    * - R4
      - Lanes 28 to 31 of one instruction and lanes 0 to 3 of the next, all
        adding to one word, could share a beat. Lowest lane first then added
@@ -58,8 +69,8 @@ model checks.
      - high
      - The LSU contract puts one instruction in a beat, with the age counting
        issue order modulo 64 and at most 32 instructions in flight.
-     - fixed in the plan
-     - determinism, and the contract assertions in every run
+     - determinism, and the contract checker in every test
+     - passed
    * - R5
      - Stores wrote one cycle after issue and adds eight, so stores behind a
        run of adds to one macro waited for the write port, and the cluster
@@ -67,8 +78,9 @@ model checks.
      - medium
      - Stores go down a delay line to the adds' write time, so each issue
        slot owns one read and one write.
-     - fixed in the plan
-     - workload (adds then stores to one macro in every bank)
+     - store_add (adds then stores to one macro in every bank, 8.000 per
+       cycle) and workload
+     - passed
    * - R6
      - A collector of eight slots fell to 7.1 loads per cycle once a spare
        register lengthened the load latency. The longer credit loop, with a
@@ -77,8 +89,11 @@ model checks.
      - medium
      - The collector holds the load latency plus two beats. ``WINDOW_DEPTH``
        is at least the credits in flight plus four, so 10 to 24 is usable.
-     - fixed in the plan
-     - loads, and workload in the credit ECO revision
+     - loads (load beats and lone first adds, each at least 7.95 per
+       cycle), load latency of 6 in workload. With the credit ECO applied,
+       lone first adds still run at 8.000 (Verilator only), and the Murphi
+       ``messages_*_eco`` runs check its credits.
+     - passed
    * - R7
      - Synchronizers on the resets made the ports follow ``rst_n`` by two or
        three edges, so a load just after reset was lost or not, and a ring
@@ -88,8 +103,8 @@ model checks.
      - Both resets arrive synchronous to their clocks, are registered once
        and timed as inputs. The interface specification gives the edge count
        for every port.
-     - fixed in the plan
-     - core_reset, ring_reset
+     - core_reset, ring_reset, check-reset-x
+     - passed
    * - R8
      - A core reset returned the publish toggle to zero, so after an even
        number of snapshots the ring showed old counters with core-in-reset
@@ -99,8 +114,8 @@ model checks.
      - A synchronized copy of the core reset clears the ring-side snapshot and
        sets core-in-reset, and the core publishes every 32 cycles, so the
        counters are fresh within a stated bound after either reset.
-     - fixed in the plan
-     - core_reset, ring_reset
+     - core_reset, ring_reset, ring (core reset under ring reads)
+     - passed
    * - R9
      - The credit ECO told a new instruction by a change of age. That
        missed two instructions of a warp with one age and an age that wrapped
@@ -108,25 +123,31 @@ model checks.
      - medium
      - The first add of an instruction to each bank is marked at acceptance,
        with one flag per bank that a beat with a new age clears.
-     - fixed in the plan
-     - workload in the credit ECO revision, and the ECO's added cells
-       against 300
+     - Partly. The twelve tests pass on the RTL with ``eco/credit.patch``
+       (Verilator only), but no test checks which adds are marked, and the
+       ECO has no netlist whose cells could be counted against 300. The
+       Murphi ``messages_*_eco`` runs model the flags.
+     - partly covered, passed
    * - R10
      - The 614 um from the northeast pin to slices 0 and 4 takes about 314 ps
        with RVT buffers, over the trunk's 300 ps (259 ps with LVT, 226 ps
        with SLVT).
      - low
      - The trunk uses LVT buffers on M6 and M7 with a non-default rule.
-     - fixed in the plan
-     - insertion and skew check at both levels after clock tree synthesis
+     - check-clock-top on top_signoff_1's layout: 253.5 to 260.9 ps from
+       the pin to the slices' ``clk`` pins at SS, 423.3 to 466.7 ps to every
+       flop (limit 595)
+     - passed
    * - R11
      - The macro's Liberty charges 1.345 pJ for each edge of ``rclk`` and
        ``wclk``, about 4.6 mW for a free-running macro on top of the 1.2 mW
        that power analysis adds.
      - low
      - Each macro's read and write clocks are gated by their own enables.
-     - fixed in the plan
-     - slice sign-off power and IR drop (0.5%)
+     - slice_signoff_3: 19.35 mW on the workload and 0.478% static IR
+       drop against 0.5%, both estimates on the register file's
+       typical-only Liberty
+     - passed
    * - C1
      - An add could miss or overtake an older store to its word. A store
        issued at edge 0 writes at 8, and an add issued at 1 read the old
@@ -140,8 +161,9 @@ model checks.
        before it, and memory. The pipeline model found that without the live
        write port a store three slots ahead was lost, so the port is part of
        the record.
-     - fixed in the RTL
-     - store_add, spacing, counterexamples, ``make model``
+     - store_add, spacing, counterexamples, Murphi ``pipeline``, and
+       ``pipeline_no_live_port`` still fails as it should
+     - passed
    * - C2
      - The LSU cannot use a same-cycle ready within the port budgets. With a
        ready per lane, an LSU acting on a registered ready could split a beat
@@ -149,21 +171,22 @@ model checks.
      - high
      - All eight ``req_ready`` flops carry one condition, and the LSU holds
        valid whatever ready is, so a beat is accepted whole.
-     - fixed in the RTL
-     - workload, determinism, and the contract assertions in every run
+     - workload, determinism, and the contract checker in every test
+     - passed
    * - C3
      - The contract let the beats of two instructions interleave, which made
        float results depend on timing.
      - high
      - The contract requires every beat of an instruction before the first
        beat of the next, in age order, and the testbench asserts it.
-     - fixed in the contract
-     - determinism, random, and the contract assertions in every run
+     - determinism, random (seeds 1 and 7), and the contract checker in
+       every test
+     - passed
    * - C4
      - Stores to one word ran at one per eight cycles, because a store waited
        for an older store to that word to write.
      - medium
      - A store issues once every older operation to its word has issued. The
        fixed write time keeps the writes in order.
-     - fixed in the RTL (160 stores to one word at 1.000 cycle each)
-     - store_add, workload
+     - store_add, 160 stores to one word at 1.000 cycle each (limit 1.5)
+     - passed

@@ -22,8 +22,8 @@ foreach layer {V0 M1 V1 M2 V2 M3 V3 V7 M8 V8 M9 V9 Pad} {
 }
 gui::set_display_controls "Misc/Instances/Names" visible false
 
-# Cells and macros. The GUI leaves out cells under about a pixel high, so the top must be
-# drawn at least 2,000 pixels wide for its cells to show.
+# Cells and macros. The GUI leaves out cells under about a pixel high, so the top's cells
+# are missing at 1,800 pixels wide and show at 2,700.
 gui::set_display_controls "Shape Types/Routing/*" visible false
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(CELLS_IMAGE)
 

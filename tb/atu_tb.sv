@@ -658,6 +658,7 @@ module atu_tb;
       "fp_corners":      test_fp_corners();
       "random":          test_random();
       "counterexamples": test_counterexamples();
+      "signed_zero", "credit_stall", "credit_marks", "revision": test_eco(test_name);
       default:           fail($sformatf("no test named %s", test_name));
     endcase
 
@@ -665,5 +666,6 @@ module atu_tb;
   end
 
   `include "atu_tb_tests.svh"
+  `include "atu_tb_eco_tests.svh"
 
 endmodule

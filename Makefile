@@ -10,6 +10,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/flat_timing.mk
 include flow/pictures.mk
+include flow/eco_src.mk
 include tools/unit_bench.mk
 include tools/bench.mk
 include tools/equiv.mk

@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/flat_timing.mk
+include flow/handoff.mk
 include flow/pictures.mk
 include flow/eco_src.mk
 include tools/unit_bench.mk

@@ -10,7 +10,7 @@ TOP_VIEWS   := $(TOP_BUILD)/views
 TOP_LAYOUT_VARIABLES = SYNTH_NETLIST_FILES=$(abspath $(TOP_SYNTH)/atu_top.v) \
 	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*'
 
-.PHONY: slice-abstract-top floorplan-top place-top cts-top route-top final-top handoff-top
+.PHONY: slice-abstract-top floorplan-top place-top cts-top route-top final-top
 
 # Provisional slice views from the slice's newest placed or routed database, so the top
 # can start before the slice is routed. The database is copied first, because the slice
@@ -117,29 +117,3 @@ $(TOP_BUILD)/6_final.def: $(TOP_BUILD)/final.sha256
 	  openroad -no_splash -gui -exit $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/6_final.image.log 2>&1
 
 final-top: $(TOP_BUILD)/6_final.def
-
-# Hand-off views of the top: GDS with the slices merged in, LEF, Liberty for each corner
-# (each written in a session of its own), netlists and SPEF of both levels, and the SDC of
-# each mode
-TOP_HANDOFF := build/handoff
-TOP_ABSTRACT_VARIABLES = $(TOP_LAYOUT_VARIABLES) RUN_SCRIPT=$(abspath $(TOP_FLOW)/abstract.tcl) \
-	EXPORT_DIR=$(abspath $(TOP_HANDOFF))
-
-$(TOP_BUILD)/handoff.sha256: $(TOP_BUILD)/6_final.def $(SLICE_BUILD)/6_final.def $(TOP_CONFIG) \
-	$(TOP_FLOW)/abstract.tcl constraints/atu_top_func.sdc constraints/atu_top_shift.sdc FORCE
-	$(update-stamp)
-
-$(TOP_HANDOFF)/atu_top.lef: $(TOP_BUILD)/handoff.sha256
-	rm -rf $(TOP_HANDOFF)
-	mkdir -p $(TOP_HANDOFF)
-	$(call run-layout,$(TOP_CONFIG),$(TOP_LAYOUT),run,$(TOP_ABSTRACT_VARIABLES) CORNERS=fast)
-	$(call run-layout,$(TOP_CONFIG),$(TOP_LAYOUT),run,$(TOP_ABSTRACT_VARIABLES) CORNERS=typical)
-	$(call run-layout,$(TOP_CONFIG),$(TOP_LAYOUT),run,$(TOP_ABSTRACT_VARIABLES) CORNERS=slow)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/atu_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/atu_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/atu_top.spef
-	cp $(SLICE_RESULTS)/6_final.v $(TOP_HANDOFF)/atu_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(TOP_HANDOFF)/atu_slice.spef
-	cp constraints/atu_top_func.sdc constraints/atu_top_shift.sdc $(TOP_HANDOFF)/
-
-handoff-top: $(TOP_HANDOFF)/atu_top.lef

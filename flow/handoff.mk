@@ -1,0 +1,148 @@
+# Hand-off views of both levels, one folder for each revision and level
+# (build/handoff/REVISION/LEVEL), and their read-back in a timing session of their own.
+#
+# The views come from the final layouts as they stand in each level's build folder, and no
+# target here starts a layout stage. The base revision's layouts are in build/atu_slice and
+# build/atu_top, and another revision's in folders of the same layout named with its suffix
+# (build/atu_slice_eco for eco).
+
+HANDOFF         := build/handoff
+HANDOFF_CHECK   := build/handoff_check
+REVISIONS       ?= base
+HANDOFF_LEVELS  := atu_slice atu_top
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_THREADS := 4
+TECH_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: handoff handoff-top check-handoff check-handoff-fails
+
+# $(call kit-corner,CORNER): the kit's name of a corner
+kit-corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# $(call level-build,LEVEL,REVISION) and $(call level-results,LEVEL,REVISION)
+level-build   = build/$(1)$(if $(filter-out base,$(2)),_$(2))
+level-results = $(call level-build,$(1),$(2))/flow/results/asap7/$(1)/base
+
+# $(call handoff-libs,LEVEL,REVISION,CORNER): Liberty of the level's cells and macros. The top
+# takes the slice's hand-off view of the same revision.
+handoff-libs = $(call kit-libs,$(call kit-corner,$(3))) \
+	$(if $(filter atu_top,$(1)),$(HANDOFF)/$(2)/atu_slice/atu_slice_$(3).lib,$(REGFILE_LIB))
+
+# Files of one level's folder
+handoff-files = $(addprefix $(HANDOFF)/$(2)/$(1)/,$(1).gds $(1).lef $(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)))
+
+# $(call handoff-session,SCRIPT,LOG,SETTINGS): one session of the layout tool
+handoff-session = $(3) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 || \
+	{ tail -n 20 $(2); exit 1; }
+
+# Layout inputs of a level, whose hashes make its stamp. The stamp is not made from targets,
+# so that building the views never remakes a layout stage.
+handoff-inputs = $(addprefix $(call level-results,$(1),$(2))/,6_final.odb 6_final.spef 6_final.v) \
+	$(call level-build,$(1),$(2))/6_final.gds $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) \
+	scripts/handoff_sdc.tcl flow/common/handoff_views.tcl \
+	$(if $(filter atu_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(2)/atu_slice/atu_slice_$(corner).lib))
+
+# $(call handoff-level,LEVEL,REVISION)
+define handoff-level
+$(HANDOFF)/$(2)/$(1).sha256: $(if $(filter atu_top,$(1)),$(HANDOFF)/$(2)/atu_slice/SHA256SUMS) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(handoff-inputs) > $$@.new || \
+	  { rm -f $$@.new; echo "$(1) $(2): the final layout in $(call level-build,$(1),$(2)) is incomplete"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@ changed"; fi
+
+$(HANDOFF)/$(2)/$(1)/SHA256SUMS: $(HANDOFF)/$(2)/$(1).sha256
+	rm -rf $(HANDOFF)/$(2)/$(1) $(HANDOFF)/$(2)/logs/$(1)_*
+	mkdir -p $(HANDOFF)/$(2)/$(1) $(HANDOFF)/$(2)/logs
+	@$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	  $(call handoff-session,scripts/handoff_sdc.tcl,$(HANDOFF)/$(2)/logs/$(1)_$(mode)_$(corner).sdc.log, \
+	    LEVEL=$(1) MODE=$(mode) CORNER=$(corner) REVISION=$(2) SDC_FILE=constraints/$(1)_$(mode).sdc \
+	    LIBERTY="$(call handoff-libs,$(1),$(2),$(corner))" DATABASE=$(call level-results,$(1),$(2))/6_final.odb \
+	    SPEF=$(call level-results,$(1),$(2))/6_final.spef OUTPUT=$(HANDOFF)/$(2)/$(1)/$(1)_$(mode)_$(corner).sdc); \
+	  grep -E '^$(1) ' $(HANDOFF)/$(2)/logs/$(1)_$(mode)_$(corner).sdc.log;))
+	@$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff-session,flow/common/handoff_views.tcl,$(HANDOFF)/$(2)/logs/$(1)_$(corner).views.log, \
+	    LEVEL=$(1) CORNER=$(corner) LIBERTY="$(call handoff-libs,$(1),$(2),$(corner))" \
+	    DATABASE=$(call level-results,$(1),$(2))/6_final.odb SPEF=$(call level-results,$(1),$(2))/6_final.spef \
+	    SDC_FILE=$(HANDOFF)/$(2)/$(1)/$(1)_func_$(corner).sdc OUTPUT_DIR=$(HANDOFF)/$(2)/$(1));)
+	cp $(call level-build,$(1),$(2))/6_final.gds $(HANDOFF)/$(2)/$(1)/$(1).gds
+	cp $(call level-results,$(1),$(2))/6_final.v $(HANDOFF)/$(2)/$(1)/$(1).v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call level-results,$(1),$(2))/6_final.spef $(HANDOFF)/$(2)/$(1)/$(1)_$(corner).spef;)
+	cd $(HANDOFF)/$(2)/$(1) && sha256sum $(notdir $(call handoff-files,$(1),$(2))) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
+handoff: $(HANDOFF)/$(2)/$(1)/SHA256SUMS
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-level,$(level),$(revision)))))
+
+handoff-top: $(HANDOFF)/base/atu_top/SHA256SUMS
+
+# Read-back
+#
+# Each hand-off SDC is read once, into a fresh session with the level's netlist, the
+# Liberty of its cells and macros and its SPEF, all from the hand-off folders. A missing
+# file, an SDC line that is not plain SDC or that the reader stops at or warns about, and
+# a negative slack each fail.
+handoff-lefs = $(TECH_LEF) $(KIT_LEFS) $(if $(filter atu_top,$(1)),$(HANDOFF)/$(2)/atu_slice/atu_slice.lef)
+
+# $(call handoff-readback,LEVEL,REVISION,MODE,CORNER,SDC,FOLDER)
+handoff-readback = LEVEL=$(1) REVISION=$(2) MODE=$(3) CORNER=$(4) SDC_FILE=$(5) \
+	LEF="$(handoff-lefs)" LIBERTY="$(call handoff-libs,$(1),$(2),$(4))" NETLIST=$(HANDOFF)/$(2)/$(1)/$(1).v \
+	SPEF=$(HANDOFF)/$(2)/$(1)/$(1)_$(4).spef REPORT=$(6)/$(1)_$(3)_$(4).rpt \
+	openroad -exit -no_splash -threads 1 scripts/handoff_timing.tcl > $(6)/$(1)_$(3)_$(4).log 2>&1; \
+	status=$$?; grep -E '^$(1) ' $(6)/$(1)_$(3)_$(4).log || tail -n 20 $(6)/$(1)_$(3)_$(4).log; \
+	warnings=$$(sed -n '/^== reading /,/^== read /p' $(6)/$(1)_$(3)_$(4).log | grep -E '^\[(WARNING|ERROR)|^(Warning|Error)'); \
+	if [ -n "$$warnings" ]; then echo "$(1) $(3) $(4) $(2): the SDC reads with messages:"; echo "$$warnings"; fi; \
+	test $$status -eq 0 -a -z "$$warnings"
+
+# $(call handoff-check,LEVEL,REVISION,MODE,CORNER)
+define handoff-check
+$(HANDOFF_CHECK)/$(2)/$(1)_$(3)_$(4).txt: $(HANDOFF_CHECK)/$(2)/$(1).files FORCE
+	@rm -f $$@
+	@$$(call handoff-readback,$(1),$(2),$(3),$(4),$(HANDOFF)/$(2)/$(1)/$(1)_$(3)_$(4).sdc,$(HANDOFF_CHECK)/$(2))
+	@grep -E '^$(1) ' $(HANDOFF_CHECK)/$(2)/$(1)_$(3)_$(4).log > $$@
+
+check-handoff: $(HANDOFF_CHECK)/$(2)/$(1)_$(3)_$(4).txt
+endef
+
+define handoff-check-files
+$(HANDOFF_CHECK)/$(2)/$(1).files: FORCE
+	@mkdir -p $$(@D)
+	@missing="$$$$(for file in $(call handoff-files,$(1),$(2)) $(HANDOFF)/$(2)/$(1)/SHA256SUMS; do \
+	  test -s $$$$file || echo $$$$file; done)"; \
+	if [ -n "$$$$missing" ]; then echo "$(1) $(2): missing views:" $$$$missing; exit 1; fi
+	@cd $(HANDOFF)/$(2)/$(1) && sha256sum --quiet -c SHA256SUMS || \
+	  { echo "$(1) $(2): a view differs from SHA256SUMS"; exit 1; }
+	@touch $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff-check-files,$(level),$(revision))) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(eval $(call handoff-check,$(level),$(revision),$(mode),$(corner)))))))
+
+check-handoff:
+	@cat $^
+
+# Three copies of the slice's SDC of func at the slow corner must fail: one with an input
+# delay written through the sign-off installation's procedure, as the constraints have it,
+# one naming a port that the slice does not have, and one with a 600 ps clock.
+HANDOFF_FAILS = $(HANDOFF_CHECK)/fails
+
+# $(call handoff-fails,CASE,EXPECTED)
+handoff-fails = mkdir -p $(HANDOFF_FAILS)/$(1); \
+	$(call handoff-readback,atu_slice,base,func,slow,$(HANDOFF_FAILS)/$(1).sdc,$(HANDOFF_FAILS)/$(1)) && \
+	{ echo "the $(1) case passed"; exit 1; }; \
+	grep -q '$(2)' $(HANDOFF_FAILS)/$(1)/atu_slice_func_slow.log || { echo "the $(1) case failed for another reason"; exit 1; }
+
+check-handoff-fails: $(HANDOFF_CHECK)/base/atu_slice.files
+	mkdir -p $(HANDOFF_FAILS)
+	awk '/^set_input_delay/ && !done { sub(/-clock clk/, "{*}[at_mean_arrival clk]"); done = 1 } 1' \
+	  $(HANDOFF)/base/atu_slice/atu_slice_func_slow.sdc > $(HANDOFF_FAILS)/procedure.sdc
+	sed '0,/get_ports sreq_\*/s//get_ports sreq_nothing*/' $(HANDOFF)/base/atu_slice/atu_slice_func_slow.sdc \
+	  > $(HANDOFF_FAILS)/port.sdc
+	sed 's/-period 1176/-period 600/' $(HANDOFF)/base/atu_slice/atu_slice_func_slow.sdc > $(HANDOFF_FAILS)/period.sdc
+	@$(call handoff-fails,procedure,SDC lines are not plain SDC)
+	@$(call handoff-fails,port,STA-0366)
+	@$(call handoff-fails,period,setup WNS -)

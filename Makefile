@@ -12,6 +12,7 @@ include flow/flat_timing.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include flow/eco_src.mk
+include flow/eco.mk
 include tools/unit_bench.mk
 include tools/bench.mk
 include tools/equiv.mk

@@ -1,0 +1,376 @@
+# Functional ECO on the routed base database
+#
+# The plan (flow/eco/cone.py) names cells to add, pins to move and cells that fall dead.
+# Only the new cells are placed, on the free sites left by the fill, with every other cell
+# locked. New flops take a clock leaf and a scan chain place from their nearest flop of the
+# same clock. Only nets whose pins changed lose their wires before the router runs again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_base.odb 5_0_base.sdc
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set report [open $::env(ECO_REPORT) w]
+
+proc note {text} {
+  puts $::report $text
+  flush $::report
+  utl::info FLW 960 $text
+}
+
+# Slack of the base, on its extracted parasitics
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BASE_SPEF)
+}
+proc slack_line {} {
+  sta::with_output_to_variable setup { report_worst_slack -max -digits 1 }
+  sta::with_output_to_variable hold { report_worst_slack -min -digits 1 }
+  return "[string trim $setup], [string trim $hold]"
+}
+note "base: [slack_line]"
+
+# Where every placed cell stands, to count moves at the end
+set origin {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    dict set origin [$inst getName] [$inst getLocation]
+  }
+}
+
+# Fill comes out, so that new cells find room
+set fill_masters $::env(FILL_CELLS)
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+note "$fill_count fill cells removed"
+
+global_route -start_incremental
+
+# Plan
+set added {}
+set flops {}
+set touched {}
+set removed 0
+
+proc plan_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    if {![string match eco_net_* $name]} {
+      utl::error FLW 961 "net $name of the plan is not in the base"
+    }
+    set net [odb::dbNet_create $::block $name]
+  }
+  dict set ::touched [$net getName] 1
+  return $net
+}
+
+proc plan_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 962 "cell $name of the plan is not in the base"
+  }
+  return $inst
+}
+
+proc eco_cell {name master pins} {
+  set library_cell [$::db findMaster $master]
+  if {$library_cell eq "NULL"} {
+    utl::error FLW 963 "no master $master"
+  }
+  set inst [odb::dbInst_create $::block $library_cell $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [plan_net $net]
+  }
+  lappend ::added $inst
+  return $inst
+}
+
+proc eco_flop {name master clock pins} {
+  set inst [eco_cell $name $master $pins]
+  lappend ::flops [list $inst $clock]
+}
+
+proc eco_rewire {name pin net} {
+  if {$name eq ""} {
+    set term [$::block findBTerm $pin]
+  } else {
+    set term [[plan_inst $name] findITerm $pin]
+  }
+  set old [$term getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] 1
+    $term disconnect
+  }
+  $term connect [plan_net $net]
+}
+
+proc eco_remove {name} {
+  set inst [plan_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst && [$other isInputSignal]} {
+          utl::error FLW 964 "$name is not dead: [$net getName] is still read"
+        }
+      }
+    }
+    dict set ::touched [$net getName] 1
+  }
+  odb::dbInst_destroy $inst
+  incr ::removed
+}
+
+# A flop that leaves is bridged in its scan chain first
+proc eco_remove_flop {name} {
+  set inst [plan_inst $name]
+  set scan_input [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      $iterm disconnect
+      $iterm connect $scan_input
+      dict set ::touched [$scan_input getName] 1
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    $bterm disconnect
+    $bterm connect $scan_input
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set ::touched [$net getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr ::removed
+}
+
+source $::env(ECO_PLAN)
+
+# Nets left with nothing on them go
+set dropped 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr dropped
+  }
+}
+note "[llength $added] cells added ([llength $flops] flops), $removed removed, $dropped nets dropped"
+
+# First places: the middle of what each new cell connects to, a few rounds so that chains
+# of new cells settle between their ends
+proc centre {inst placed} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [dict exists $placed [$neighbour getName]]} {
+        lassign [$other getAvgXY] ok x y
+        if {$ok} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set placed $origin
+for {set round 0} {$round < 4} {incr round} {
+  foreach inst $added {
+    set place [centre $inst $placed]
+    if {$place ne {}} {
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] $place
+    }
+  }
+}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    utl::error FLW 965 "[$inst getName] connects to nothing placed"
+  }
+}
+
+# Legalize the new cells alone
+proc legalize {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::fresh [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set fresh {}
+foreach inst $added {
+  dict set fresh [$inst getName] 1
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+legalize
+
+# Clock tree leaves: the port or clock gate each flop's clock comes from
+proc clock_root {net} {
+  if {[dict exists $::roots [$net getName]]} {
+    return [dict get $::roots [$net getName]]
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    set root [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set root [$driver getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set root [clock_root [$input getNet]]
+        }
+      }
+    }
+  }
+  dict set ::roots [$net getName] $root
+  return $root
+}
+
+set roots {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $fresh [$inst getName]]} {
+    set clock [[$inst findITerm CLK] getNet]
+    lappend scan_flops [list $inst [clock_root $clock]]
+  }
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The nearest flop of the same clock whose scan output feeds another flop's scan input
+proc chain_neighbour {inst clock} {
+  set best {}
+  foreach entry $::scan_flops {
+    lassign $entry flop root
+    if {$root ne $clock} {
+      continue
+    }
+    set next {}
+    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        set next $iterm
+      }
+    }
+    if {$next eq {}} {
+      continue
+    }
+    set gap [distance $inst $flop]
+    if {$best eq {} || $gap < [lindex $best 0]} {
+      set best [list $gap $flop $next]
+    }
+  }
+  return $best
+}
+
+foreach entry $flops {
+  lassign $entry inst clock
+  set best [chain_neighbour $inst $clock]
+  if {$best eq {}} {
+    utl::error FLW 966 "no flop on $clock beside [$inst getName]"
+  }
+  lassign $best gap neighbour next
+  foreach pin {CLK SE} {
+    set net [[$neighbour findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+  set chain [[$neighbour findITerm QN] getNet]
+  [$inst findITerm SI] connect $chain
+  $next disconnect
+  set output [[$inst findITerm QN] getNet]
+  $next connect $output
+  foreach net [list $chain $output] {
+    dict set touched [$net getName] 1
+  }
+  note "flop [$inst getName] on clock leaf [[[$inst findITerm CLK] getNet] getName], scan chain after [$neighbour getName], [format %.1f [ord::dbu_to_microns $gap]] um away"
+}
+
+# Nets of moved pins lose their wires, and the router takes them again
+global_connect
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+global_route -end_incremental
+note "[dict size $touched] nets touched, $rerouted of them had wires"
+
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_arguments
+
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+
+# Fill again
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+# Moves of the base's own cells
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $origin $name] && [dict get $origin $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+note "cells moved: $moved"
+
+estimate_parasitics -global_routing
+note "on global routes: [slack_line]"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+close $report

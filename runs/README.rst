@@ -215,3 +215,4 @@ Records
    slice_signoff_3
    top_layout_1
    top_signoff_1
+   handoff_1

@@ -11,12 +11,17 @@ document, and the sizes, clock and power plans in the ATU specification.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout (``make handoff-top``, after
-``make final-slice views-slice final-top``) into ``build/handoff/``. They are built
-outputs and are not kept in the repository. Views of the ECO revision will come in a
-folder of their own beside them.
+``make handoff`` builds the views of both levels from the final layouts into
+``build/handoff/REVISION/LEVEL/``, one folder for ``atu_top`` and one for
+``atu_slice``, whose views the top's netlist, GDS and models build on. It
+takes the layouts as they stand and never starts a layout stage, and
+``SHA256SUMS`` in each folder lists what it wrote. The base
+revision comes from ``build/atu_slice`` and ``build/atu_top``. The ECO
+revision comes from the ECO stage's ``build/atu_slice_eco`` and
+``build/atu_top_eco`` with ``make handoff REVISIONS="base eco"``, and has no
+views yet. The views are built outputs and are not kept in the repository.
 
-.. list-table::
+.. list-table:: Files of one level (``LEVEL`` is ``atu_slice`` or ``atu_top``)
    :header-rows: 1
    :widths: 14 36 50
 
@@ -24,34 +29,46 @@ folder of their own beside them.
      - File
      - Notes
    * - GDS
-     - ``atu_top.gds``
-     - Merged with the slice and the kit's cells; the register files are empty cells
+     - ``LEVEL.gds``
+     - Merged with the kit's cells, and at the top with the slice. The
+       register files are empty cells.
    * - LEF
-     - ``atu_top.lef``
-     - Abstract with signal pins, supply pins on M9 and obstructions
+     - ``LEVEL.lef``
+     - Abstract with signal pins, supply pins (M6 at the slice, M9 at the top)
+       and obstructions
    * - Liberty
-     - ``atu_top_slow.lib``, ``atu_top_typical.lib``, ``atu_top_fast.lib``
-     - Timing model for each corner (SS, TT, FF) in ``func``, each written in a
-       session with only that corner loaded
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model in ``func`` at SS, TT and FF, each written in a session
+       with only that corner loaded. The top's model is built on the slice's.
    * - Netlist
-     - ``atu_top.v``, ``atu_slice.v``
-     - Final netlists of both levels, scan stitched
+     - ``LEVEL.v``
+     - Final netlist of the layout, scan stitched
    * - SPEF
-     - ``atu_top.spef``, ``atu_slice.spef``
-     - Extracted parasitics of each level; ASAP7 has one set of RC rules for
-       every corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - The layout flow's extraction. ASAP7 has one set of RC rules, so the
+       three files hold the same parasitics.
    * - SDC
-     - ``atu_top_func.sdc``, ``atu_top_shift.sdc``
-     - The block's own constraints as kept in ``constraints/``
+     - ``LEVEL_MODE_CORNER.sdc``, six files
+     - Constraints of ``func`` and ``shift`` at each corner, with every port
+       delay a plain number
 
-The SDC files count port delays from the registers' mean clock arrival with
-a procedure (``at_mean_arrival``) that the sign-off installation provides, so
-they need that procedure, or the port delays written out as plain numbers, at
-the chip level. Writing them out from the routed database is not done yet.
+The constraints in ``constraints/`` count each port budget from the clock
+arrival at a register near the mean arrival of its clock, through a procedure
+of the sign-off installation (``at_mean_arrival``). That arrival follows the
+built tree and the corner, so the hand-off SDC is written for each corner from
+the routed layout and its SPEF (``scripts/handoff_sdc.tcl``, which names itself
+in the first line of each file). An input delay is the budget plus the
+reference register's late arrival for ``-max`` and its early arrival for
+``-min``, and an output delay is the budget minus them. At SS the top's
+reference register sees ``clk`` at 435.0 ps early and 499.8 ps late, so a lane
+request reads as follows (run handoff_1)::
 
-Note that the SRAM macro has a typical Liberty view only, so every
-SRAM-related arc in the SS and FF models rests on that view and is an
-estimate.
+   set_input_delay -clock clk -max 1029.758 [get_ports {req_valid* ...}]
+   set_input_delay -clock clk -min 434.970 [get_ports {req_valid* ...}]
+
+The files set the clocks propagated and need only the netlist and the Liberty
+to read. They name the kit's ``BUFx4_ASAP7_75t_R`` as the port driver,
+without its library, so they read at every corner.
 
 Pins
 ====
@@ -73,40 +90,92 @@ Pins
        ``ring_out_*`` (45 out)
      - west
      - Level with the spine
-   * - ``rst_n``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
-     - see the LEF
-     - Placed by the floorplan beside the logic they serve
+   * - ``rst_n``, ``scan_en``, scan ports of chains 1, 2, 5, 6 and 8
+     - west
+     - With the ring pins
+   * - scan ports of chains 0, 4, 3 and 7
+     - south
+     - Under slice columns 0 and 3
 
 The LEF gives every pin's layer and position. Signals use M1 to M7 inside the
 block, and M8 and M9 carry its supply grid, so no chip signal can be routed
 over the block.
 
-.. list-table:: Port budgets (time outside the block)
+.. list-table:: Port budgets, the time left outside the block (``func`` and ``shift``)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 50 25 25
 
    * - Ports
-     - External delay
-   * - ``req_*`` inputs, ``req_ready``, ``rst_n``
-     - 530 ps of 1.176 ns
+     - Maximum
+     - Minimum
+   * - ``req_*`` inputs, ``rst_n``, ``scan_in[7:0]``
+     - 530 ps of 1,176
+     - 0
+   * - ``req_ready``, ``scan_out[7:0]``
+     - 530 ps of 1,176
+     - 0
    * - ``ret_valid``, ``ret_data``
-     - 590 ps of 1.176 ns
-   * - ``ring_in_*``, ``ring_out_*``, ``ring_rst_n``
+     - 590 ps of 1,176
+     - 0
+   * - ``ring_in_*``, ``ring_rst_n``, ``scan_in[8]``
      - 2.0 ns of 5.0 ns
+     - 0
+   * - ``ring_out_*``, ``scan_out[8]``
+     - 2.0 ns of 5.0 ns
+     - 0
 
-Every input is timed as driven by ``BUFx4_ASAP7_75t_R``, and every output
-into 4 fF. Every output comes straight from a flop.
+Each budget counts from the mean clock arrival at the block's registers, as
+the hand-off SDC writes it out. Every input is timed as driven by
+``BUFx4_ASAP7_75t_R``, and every output into 4 fF. Every output comes straight
+from a flop. ``scan_en`` is held by case analysis in each mode and is not
+timed.
 
 Clocks
 ======
 
-``clk`` (850 MHz) enters at the northeast corner pin. The insertion delay from
-that pin to every flop of both levels is at most 595 ps, and the skew over all
-of them at most 100 ps, to match the trees of the neighbouring units. The
-Liberty model carries the insertion delay of the built tree.
+``clk`` (850 MHz) enters at the northeast corner pin, and a trunk of LVT
+buffers on M6 and M7 takes it down the east margin and along the spine to a
+tap for each slice column. The budget from that pin to every flop of both
+levels is 595 ps, with at most 100 ps of skew over all of them, so that the
+chip can balance the block against the trees of the neighbouring units. The
+built tree stays well inside both (check-clock-top on the layout of run
+top_signoff_1):
 
-``ring_clk`` (200 MHz) is asynchronous to ``clk``. All crossings between the
-two pass synchronizers inside the block, and the chip needs no relation
+.. list-table:: Insertion delay from the ``clk`` pin (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Pin to the slices' ``clk`` pins
+     - 253.5 to 260.9
+     - \-
+     - 152.5 to 176.1
+   * - Pin to every flop of both levels
+     - 423.3 to 466.7
+     - \-
+     - 247.9 to 284.8
+   * - Skew over every flop of both levels
+     - 43.4
+     - \-
+     - 36.9
+   * - Mean arrival at the top's registers (sign-off, run top_signoff_1)
+     - 471.5
+     - 348.1
+     - 278.9
+
+The chip's tree must deliver the edge to the pin that much ahead of the
+neighbouring units' flops. The Liberty model gives the same insertion as its
+clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path`` on
+``clk``), for a 20 ps slew at the pin 408 and 471 ps at SS, 301 and 354 ps at
+TT and 241 and 289 ps at FF (run handoff_1). The models are written with no
+source latency, which belongs to the chip.
+
+``ring_clk`` (200 MHz) is asynchronous to ``clk``. It has a small tree of its
+own around the ring station, not balanced to ``clk``. All crossings between
+the two pass synchronizers inside the block, and the chip needs no relation
 between the clocks. In scan shift both clocks run at 100 MHz.
 
 Resets
@@ -144,8 +213,26 @@ Scan
 Every flop is a scan flop, and no chain crosses clock domains. ``scan_en`` is
 a buffered tree that selects every flop's scan input and opens every clock
 gate, so the SRAM clocks run during shift and memory contents are lost. Both
-resets must be held high during shift. Chain lengths come from scan insertion
-and are reported with the netlist.
+resets must be held high during shift. A bit reaches ``scan_out[k]`` after as
+many ``scan_in[k]`` edges as chain k has flops:
+
+.. list-table:: Chain lengths (check-scan-top on the layout of run top_signoff_1)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Flops
+     - Made of
+   * - 0 to 7, each
+     - 3,954
+     - 550 of the top's flops and the slice's four chains of 851
+   * - 8
+     - 150
+     - the ring flops
+
+The slice's scan flops (``SDFH``) have only an inverted output, so the data
+alternate in polarity along a slice chain. Every chain shifted its patterns
+through in simulation (check-scan-top).
 
 Power
 =====
@@ -158,9 +245,29 @@ bump array on a 54 um pitch over the die, given in the ATU specification
 (section Power plan). The chip's bump map must be at least as dense over the
 block, or the analysis is run again with the real map.
 
-Each SRAM macro is budgeted at 1.2 mW on top of its Liberty power. The
-macros' clocks are gated by their own enables, so an idle macro draws no
-clock power.
+Each level keeps to its share of the drop in its own analysis, except the top
+as it stands:
+
+.. list-table:: Static IR drop per rail
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Level
+     - Share
+     - Measured
+   * - ``atu_slice``
+     - 0.5%
+     - 0.478% (3.35 mV), run slice_signoff_3
+   * - ``atu_top``
+     - 1.5%
+     - 2.22% on VDD and 2.23% on VSS (15.6 mV), run top_signoff_1, open
+
+Sign-off put the block at 166.6 mW on its bench workload (run top_signoff_1),
+of which 154.8 mW are the eight slices at 19.35 mW each (run slice_signoff_3).
+In a slice, 12.5 mW go to the eight register files, which are each budgeted at
+1.2 mW on top of their Liberty power. The macros' clocks are gated by their
+own enables, so an idle macro draws no clock power. The top's own cells take
+the remaining 11.8 mW, 1.8 mW of it in the clock tree.
 
 Load-store pipeline contract
 ============================
@@ -188,6 +295,125 @@ packet with one ``ring_clk`` register of delay and decrements its 7-bit hop
 count, so a ring can hold at most 127 stations in all. The sender reaches the
 n-th station after itself with hop count n-1. The registers and packet format
 are in the ATU interface document (section Register ring).
+
+Revisions
+=========
+
+The block comes in two revisions with the same ports, pins and views. The ECO
+revision carries two changes, each described in the ATU interface document
+(section Revisions):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Change
+     - Level
+     - Effect at the ports
+   * - signed zero
+     - slice, quad tree
+     - An absent leaf passes the other operand through instead of adding +0,
+       so some zero results keep their sign (-0 + -0 gives -0, where the base
+       gives +0). No other result changes.
+   * - credit path
+     - top, arbiter
+     - The first add of an instruction waits for four credits at its bank.
+       Results are unchanged, and only the timing of ``req_ready`` and of
+       returns behind waiting adds moves.
+
+Both revisions keep the contract and the bounds above, so the chip needs the
+same integration for either. Their views differ in timing and layout, and
+the figures in these notes are those of the base revision.
+
+Estimates
+=========
+
+The register file has a typical Liberty view only (0.7 V, 25 C), derated by
+10% instead of 5%. The following figures rest on it and are estimates:
+
+* every arc through a register file in the SS and FF models of both levels,
+  and the slice's setup and hold slack on paths to and from the macros,
+* the power figures above, of which the register files make up most,
+* the static IR drop of both levels, which follows from that power.
+
+Timing of the views
+===================
+
+Each hand-off SDC was read once into a fresh openroad session with the
+hand-off netlist, the Liberty of its cells and macros (for the top, the
+slice's hand-off Liberty) and the hand-off SPEF, with no file of the sign-off
+installation (``make check-handoff``, run handoff_1). Every file read without
+a message. The check fails on a missing view, on an SDC line that is not plain
+SDC or that the reader warns about, and on a negative slack.
+
+.. list-table:: Worst slack, read-back (run handoff_1) and sign-off (runs slice_signoff_3 and top_signoff_1), in ps
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - Level, mode
+     - Corner
+     - Setup, read-back
+     - Setup, sign-off
+     - Hold, read-back
+     - Hold, sign-off
+   * - slice, ``func``
+     - SS
+     - +24.0
+     - +31.1
+     - +48.3
+     - +48.0
+   * - slice, ``func``
+     - FF
+     - +343.3
+     - +345.5
+     - +17.9
+     - +17.6
+   * - slice, ``shift``
+     - SS
+     - +8,848.0
+     - +8,855.1
+     - +48.3
+     - +48.0
+   * - slice, ``shift``
+     - FF
+     - +9,167.3
+     - +9,169.5
+     - +17.9
+     - +17.6
+   * - top, ``func``
+     - SS
+     - +130.3
+     - +116.7
+     - +24.7
+     - +25.2
+   * - top, ``func``
+     - FF
+     - +323.9
+     - +308.8
+     - +8.6
+     - +7.7
+   * - top, ``shift``
+     - SS
+     - +904.6 (partial)
+     - +846.2
+     - +44.1 (partial)
+     - +25.2
+   * - top, ``shift``
+     - FF
+     - +1,037.9 (partial)
+     - +1,012.3
+     - +18.9 (partial)
+     - +7.7
+
+The hand-off SPEF is the layout flow's extraction, while sign-off extracts
+the layout again with its own via resistances, so the two read a path a few
+ps apart. The top's worst setup path is the same in both (``req_op[14]`` into
+``u_req_port.illegal_event``). In ``shift``, openroad passes no rising edge
+through the kit's clock gate while its test enable is held at 1, so the
+read-back leaves the 3,289 top registers behind clock gates and the slice's
+register files untimed. The top's ``shift`` rows therefore cover only its
+free registers, and sign-off's figures, which time every register, are the
+ones to go by. Run handoff_1 has the typical corner too.
 
 Status
 ======

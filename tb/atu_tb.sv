@@ -9,6 +9,7 @@ module atu_tb;
   localparam real SNAPSHOT_NS      = 60.0;
   localparam real RESET_SYNC_NS    = 15.0;
   localparam int  LATENCY_BOUND    = 8;
+  localparam int  LOAD_LATENCY     = 6;
   localparam int  DRAIN_CYCLES     = 1000;
   localparam int  WATCHDOG_CYCLES  = 30000;
 
@@ -370,6 +371,9 @@ module atu_tb;
       if (latency > LATENCY_BOUND)
         fail($sformatf("conflict-free load beat accepted at %0d returned after %0d cycles",
                        expected.accept_edge, latency));
+      else if (latency != LOAD_LATENCY)
+        fail($sformatf("conflict-free load beat accepted at %0d returned after %0d cycles, not %0d",
+                       expected.accept_edge, latency, LOAD_LATENCY));
     end
     foreach (mark_accept_edge[mark])
       if (mark_accept_edge[mark] == expected.accept_edge && !mark_return_edge.exists(mark))

@@ -475,14 +475,37 @@ cycles.
 
 A beat of loads accepted at edge A on conflict-free traffic makes
 ``ret_valid`` go high just after edge A+6, so it is seen at edge A+7. We count
-that as a latency of 6 cycles. The guaranteed bound is 8, which leaves room for
-one more register on each crossbar path. A testbench therefore checks the
-bound and reports the measured figure. With bank conflicts, or with a load that
-waits for an older write to its word, the latency has no fixed bound, and the
-returns stay in acceptance order.
+that as a latency of 6 cycles, and this block gives exactly 6 for every
+conflict-free load beat, which a testbench checks. The architecture bounds the
+latency at 8, which leaves room for one more register on each crossbar path,
+and the checked figure below is held to that bound.
 
 Traffic is conflict-free when every beat uses each bank at most once and no
 word is used by two requests accepted less than 16 cycles apart.
+
+A load waits until the older stores and adds to its word have written. When
+no other request reaches the banks of a load beat, the beat returns at a fixed
+edge after the beats that wrote its words. The adds of a chain to one word
+issue three cycles apart, so each add after the first lands three cycles after
+the one before.
+
+.. list-table:: Load beat accepted at edge A behind writes to its words
+   :header-rows: 1
+
+   * - Words last written by
+     - ``ret_valid`` seen at
+     - Latency
+   * - a beat of stores accepted at W
+     - the later of A+7 and W+16
+     - max(6, W+15-A)
+   * - n beats that each add once to every word, accepted at W to W+n-1
+     - the later of A+7 and W+13+3n
+     - max(6, W+12+3n-A)
+
+For example, a load beat accepted at edge 51 behind a store beat to the same
+words at edge 50 is seen returning at edge 66, a latency of 14. With bank
+conflicts or other traffic on the bank the latency has no fixed bound, and
+the returns stay in acceptance order.
 
 
 Flow control and throughput

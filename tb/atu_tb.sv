@@ -1,6 +1,8 @@
 // Self-checking top-level testbench of atu_top
 `timescale 1ns/1ps
 
+`include "atu_macro_ports.svh"
+
 module atu_tb;
 
   import atu_tb_pkg::*;
@@ -9,6 +11,7 @@ module atu_tb;
   localparam real SNAPSHOT_NS      = 60.0;
   localparam real RESET_SYNC_NS    = 15.0;
   localparam int  LATENCY_BOUND    = 8;
+  localparam int  LOAD_LATENCY     = 6;
   localparam int  DRAIN_CYCLES     = 1000;
   localparam int  WATCHDOG_CYCLES  = 30000;
 
@@ -370,6 +373,9 @@ module atu_tb;
       if (latency > LATENCY_BOUND)
         fail($sformatf("conflict-free load beat accepted at %0d returned after %0d cycles",
                        expected.accept_edge, latency));
+      else if (latency != LOAD_LATENCY)
+        fail($sformatf("conflict-free load beat accepted at %0d returned after %0d cycles, not %0d",
+                       expected.accept_edge, latency, LOAD_LATENCY));
     end
     foreach (mark_accept_edge[mark])
       if (mark_accept_edge[mark] == expected.accept_edge && !mark_return_edge.exists(mark))
@@ -571,6 +577,12 @@ module atu_tb;
       fail($sformatf("%0d LSU contract violations", contract_violations));
     if (ring_errors != 0)
       fail($sformatf("%0d ring errors", ring_errors));
+    if (atu_macro_ports_pkg::placed != 64 || atu_macro_ports_pkg::reads == 0)
+      fail($sformatf("port check on %0d macros saw %0d reads", atu_macro_ports_pkg::placed,
+                     atu_macro_ports_pkg::reads));
+    if (atu_macro_ports_pkg::violations != 0)
+      fail($sformatf("%0d edges with two macros of a bank on one port",
+                     atu_macro_ports_pkg::violations));
     $display("test %s: %0d cycles, %0d beats, %0d returns, %0d errors", test_name, cycle,
              scoreboard.beat_count, returns_seen, errors);
     if (errors == 0) begin
@@ -643,6 +655,7 @@ module atu_tb;
     core_reset_left = 8;
     wait_cycles(12);
     checking = 1'b1;
+    atu_macro_ports_pkg::active = 1'b1;
     wait (u_ring.edge_number > 6);
     ring_active = 1'b1;
 

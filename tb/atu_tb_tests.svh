@@ -440,6 +440,75 @@
       fail($sformatf("lone first adds ran at %0.3f lane requests a cycle", add_rate));
     drain();
     verify_range(0, 2048);
+
+    loads_behind_writers();
+  endtask
+
+  // Load beats behind a store beat or a chain of add beats to the same eight
+  // words, on idle banks, against the return edges of the interface document.
+  // A load behind one writer or two adds comes after each number of idle
+  // cycles. Behind longer chains it follows at once, and as a chain fills the
+  // sort window with its waiting adds, the load waits in a different entry
+  // for each length.
+  task automatic loads_behind_writers();
+    localparam int BASE = 4096;
+    localparam int GAPS = 12;
+    localparam int LONGEST_CHAIN = 35;
+    localparam int FIRST_MARK = 5000;
+    int cases;
+
+    cases = 3 * GAPS + LONGEST_CHAIN - 2;
+    store_range(BASE, 8 * cases);
+    drain();
+
+    for (int index = 0; index < cases; index++) begin
+      bit store;
+      int writers;
+      int gap;
+      int base;
+      int mark;
+      int first_edge;
+      int load_edge;
+      int return_edge;
+      int expected;
+
+      store = index < GAPS;
+      writers = (index < 2 * GAPS) ? 1 : (index < 3 * GAPS) ? 2 : index - 3 * GAPS + 3;
+      gap = (index < 3 * GAPS) ? index % GAPS : 0;
+      base = BASE + 8 * index;
+      mark = FIRST_MARK + 2 * index;
+
+      for (int beat = 0; beat < writers; beat++) begin
+        for (int lane = 0; lane < 8; lane++)
+          traffic.lane(lane, store ? OP_STORE : OP_ADD, base + lane, rng.float_near(-3, 3));
+        traffic.issue(atu_traffic::PACK_NATURAL);
+        if (beat == 0)
+          mark_last(mark);
+      end
+      for (int lane = 0; lane < 8; lane++)
+        traffic.lane(lane, OP_LOAD, base + lane, 32'd0);
+      traffic.issue(atu_traffic::PACK_NATURAL, gap);
+      mark_last(mark + 1);
+      drain();
+
+      first_edge = mark_accept_edge[mark];
+      load_edge = mark_accept_edge[mark + 1];
+      return_edge = mark_return_edge[mark + 1];
+      expected = first_edge + (store ? 16 : 13 + 3 * writers);
+      if (expected < load_edge + LOAD_LATENCY + 1)
+        expected = load_edge + LOAD_LATENCY + 1;
+      if (verbose)
+        $display("load %0d cycles behind %0d %s beats: seen %0d cycles after the first, latency %0d",
+                 load_edge - first_edge, writers, store ? "store" : "add", return_edge - first_edge,
+                 return_edge - load_edge - 1);
+      if (load_edge - first_edge != writers + gap)
+        fail($sformatf("writer beats and load beat accepted over %0d cycles, meant %0d",
+                       load_edge - first_edge, writers + gap));
+      else if (return_edge != expected)
+        fail($sformatf("load beat %0d cycles behind %0d %s beats seen returning at %0d, not %0d",
+                       load_edge - first_edge, writers, store ? "store" : "add",
+                       return_edge - first_edge, expected - first_edge));
+    end
   endtask
 
   // rst_n alone in mid-traffic

@@ -31,6 +31,7 @@
     int          words [$];
     logic [31:0] expected [int];
     int          minus_results;
+    string       revision;
 
     // Words in pairs, -0 first, on consecutive banks
     for (int present = 1; present < 16; present++) begin
@@ -64,6 +65,7 @@
     load_words(words);
     drain();
     minus_results = 0;
+    revision = signed_zero ? "signed-zero" : "base";
     foreach (words[index]) begin
       int word;
       word = words[index];
@@ -74,12 +76,12 @@
       if (observed[word] === MINUS_ZERO)
         minus_results++;
       if (observed[word] !== expected[word])
-        fail($sformatf("leaves %b of -0 on a word of %s left %h, expected %h in the %s revision",
-                       4'(index / 2 + 1), index % 2 == 0 ? "-0" : "+0", observed[word],
-                       expected[word], signed_zero ? "signed-zero" : "base"));
+        fail($sformatf("leaves %b of -0 on a word of %s0 left %h, expected %h in the %s revision",
+                       4'(index / 2 + 1), index % 2 == 0 ? "-" : "+", observed[word],
+                       expected[word], revision));
     end
     $display("signed zero: %0d groups, %0d words end at -0 (%s revision)", words.size(),
-             minus_results, signed_zero ? "signed-zero" : "base");
+             minus_results, revision);
   endtask
 
   // Words of bank 0 for the credit runs
@@ -160,8 +162,9 @@
   // enters whole, a few cycles later. The same quad after an earlier add of
   // its instruction to the bank is not marked and times alike in both.
   task automatic test_credit_stall();
-    int first_cycles;
-    int later_cycles;
+    int    first_cycles;
+    int    later_cycles;
+    string rule;
 
     store_range(CREDIT_BASE, 64);
     drain();
@@ -176,8 +179,9 @@
 
     $display("FIGURE credit_first_quad_cycles %0d", first_cycles);
     $display("FIGURE credit_later_quad_cycles %0d", later_cycles);
-    $display("credit stall: %0d returns, digest %h (%s credit rule)", returned_beats.size(),
-             return_digest(), credit_revision() ? "four-credit" : "base");
+    rule = credit_revision() ? "four-credit" : "base";
+    $display("credit stall: %0d returns, digest %h (%s rule)", returned_beats.size(),
+             return_digest(), rule);
 
     if (credit_revision() && first_cycles <= later_cycles)
       fail($sformatf("first quad of the instruction took %0d cycles, a later one %0d: not held for four credits",
@@ -193,10 +197,11 @@
   // in timing, so each probe is timed against one whose add is not the first
   // of its instruction to the bank.
   task automatic test_credit_marks();
-    int unmarked;
-    int probes [3];
+    int         unmarked;
+    int         probes [3];
     logic [5:0] probe_age;
-    string names [3] = '{"first of age", "same age 64 later", "next instruction"};
+    string      names [3] = '{"first of age", "same age 64 later", "next instruction"};
+    string      verdict;
 
     store_range(CREDIT_BASE, 64);
     store_range(CREDIT_BASE + 64, 512);
@@ -223,8 +228,8 @@
     foreach (probes[index]) begin
       bit held;
       held = probes[index] >= unmarked + 3;
-      $display("credit marks: %s, %0d cycles, %s", names[index], probes[index],
-               held ? "held for four credits" : "sent on one credit");
+      verdict = held ? "held for four credits" : "sent on one credit";
+      $display("credit marks: %s, %0d cycles, %s", names[index], probes[index], verdict);
       if (credit_revision() && !held)
         fail($sformatf("add of the %s case not marked as a new instruction", names[index]));
       if (!credit_revision() && probes[index] != unmarked)

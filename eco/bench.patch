@@ -1,7 +1,7 @@
 diff -ruN a/tb/atu_tb.sv b/tb/atu_tb.sv
 --- a/tb/atu_tb.sv
 +++ b/tb/atu_tb.sv
-@@ -632,7 +632,8 @@
+@@ -644,7 +644,8 @@
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -26,12 +26,12 @@ diff -ruN a/tb/atu_tb_eco_tests.svh b/tb/atu_tb_eco_tests.svh
 diff -ruN a/tb/unit/atu_quad_tree_unit_tb.sv b/tb/unit/atu_quad_tree_unit_tb.sv
 --- a/tb/unit/atu_quad_tree_unit_tb.sv
 +++ b/tb/unit/atu_quad_tree_unit_tb.sv
-@@ -114,7 +114,7 @@
+@@ -115,7 +115,7 @@
      logic [31:0] leaves [4];
      int seed;
  
 -    signed_zero = $test$plusargs("revision=signed_zero");
 +    signed_zero = !$test$plusargs("revision=base");
+     revision = signed_zero ? "signed-zero" : "base";
      if ($value$plusargs("seed=%d", seed))
        void'($urandom(seed));
-     for (int stage = 0; stage < LATENCY; stage++)

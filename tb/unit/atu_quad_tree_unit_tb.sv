@@ -14,6 +14,7 @@ module atu_quad_tree_unit_tb;
   logic [31:0]      sum;
 
   bit               signed_zero;
+  string            revision;
   int               errors = 0;
   int               checked = 0;
   int               minus_sums = 0;
@@ -104,7 +105,7 @@ module atu_quad_tree_unit_tb;
         if (sum !== (minus ? MINUS_ZERO : 32'h0000_0000)) begin
           errors++;
           $display("ERROR: leaves %b of -0 gave %h in the %s revision", present_pipe[LATENCY - 1],
-                   sum, signed_zero ? "signed-zero" : "base");
+                   sum, revision);
         end
       end
     end
@@ -115,6 +116,7 @@ module atu_quad_tree_unit_tb;
     int seed;
 
     signed_zero = $test$plusargs("revision=signed_zero");
+    revision = signed_zero ? "signed-zero" : "base";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     for (int stage = 0; stage < LATENCY; stage++)
@@ -140,7 +142,7 @@ module atu_quad_tree_unit_tb;
     in_valid = 1'b0;
     repeat (LATENCY + 2) @(posedge clk);
     $display("quad tree, %s revision: %0d sums checked, %0d of 15 partial or whole quads of -0 sum to -0",
-             signed_zero ? "signed-zero" : "base", checked, minus_sums);
+             revision, checked, minus_sums);
     if (errors == 0 && checked == 15 * (RANDOM_ROUNDS + 1)) begin
       $display("BENCH PASS");
     end else begin

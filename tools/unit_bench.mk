@@ -40,7 +40,7 @@ $(QUAD_BENCH_OUT)/quad_tree.f: $(QUAD_BENCH_SOURCES)
 quad-unit-bench: $(QUAD_BENCH_OUT)/quad_tree.f
 	poppy sim -f $< --top atu_quad_tree_unit_tb --threads 1 --seed $(UNIT_BENCH_SEED) \
 	  +seed=$(UNIT_BENCH_SEED) $(QUAD_BENCH_ARGS) > $(QUAD_BENCH_OUT)/poppy.log 2>&1; \
-	  tail -n 2 $(QUAD_BENCH_OUT)/poppy.log; grep -q '^BENCH PASS$$' $(QUAD_BENCH_OUT)/poppy.log
+	  grep -E '^(quad tree|BENCH)' $(QUAD_BENCH_OUT)/poppy.log; grep -q '^BENCH PASS$$' $(QUAD_BENCH_OUT)/poppy.log
 
 $(QUAD_BENCH_OUT)/verilator/atu_quad_tree_unit_tb: $(QUAD_BENCH_OUT)/quad_tree.f
 	verilator --binary --timing -Wno-fatal -j 3 -Mdir $(QUAD_BENCH_OUT)/verilator \
@@ -49,4 +49,4 @@ $(QUAD_BENCH_OUT)/verilator/atu_quad_tree_unit_tb: $(QUAD_BENCH_OUT)/quad_tree.f
 quad-unit-bench-verilator: $(QUAD_BENCH_OUT)/verilator/atu_quad_tree_unit_tb
 	$< +verilator+seed+$(UNIT_BENCH_SEED) +seed=$(UNIT_BENCH_SEED) $(QUAD_BENCH_ARGS) \
 	  > $(QUAD_BENCH_OUT)/verilator.run.log 2>&1; \
-	  tail -n 2 $(QUAD_BENCH_OUT)/verilator.run.log; grep -q '^BENCH PASS$$' $(QUAD_BENCH_OUT)/verilator.run.log
+	  grep -E '^(quad tree|BENCH)' $(QUAD_BENCH_OUT)/verilator.run.log; grep -q '^BENCH PASS$$' $(QUAD_BENCH_OUT)/verilator.run.log

@@ -1,8 +1,6 @@
 // Self-checking top-level testbench of atu_top
 `timescale 1ns/1ps
 
-`include "atu_macro_ports.svh"
-
 module atu_tb;
 
   import atu_tb_pkg::*;
@@ -577,12 +575,12 @@ module atu_tb;
       fail($sformatf("%0d LSU contract violations", contract_violations));
     if (ring_errors != 0)
       fail($sformatf("%0d ring errors", ring_errors));
-    if (atu_macro_ports_pkg::placed != 64 || atu_macro_ports_pkg::reads == 0)
-      fail($sformatf("port check on %0d macros saw %0d reads", atu_macro_ports_pkg::placed,
-                     atu_macro_ports_pkg::reads));
-    if (atu_macro_ports_pkg::violations != 0)
+    if (fakeregfile_ports_pkg::placed != 64 || fakeregfile_ports_pkg::reads == 0)
+      fail($sformatf("macro port check on %0d macros saw %0d reads",
+                     fakeregfile_ports_pkg::placed, fakeregfile_ports_pkg::reads));
+    if (fakeregfile_ports_pkg::violations != 0)
       fail($sformatf("%0d edges with two macros of a bank on one port",
-                     atu_macro_ports_pkg::violations));
+                     fakeregfile_ports_pkg::violations));
     $display("test %s: %0d cycles, %0d beats, %0d returns, %0d errors", test_name, cycle,
              scoreboard.beat_count, returns_seen, errors);
     if (errors == 0) begin
@@ -655,7 +653,7 @@ module atu_tb;
     core_reset_left = 8;
     wait_cycles(12);
     checking = 1'b1;
-    atu_macro_ports_pkg::active = 1'b1;
+    fakeregfile_ports_pkg::active = 1'b1;
     wait (u_ring.edge_number > 6);
     ring_active = 1'b1;
 

@@ -463,6 +463,7 @@
 
     for (int index = 0; index < cases; index++) begin
       bit store;
+      string kind;
       int writers;
       int gap;
       int base;
@@ -473,6 +474,9 @@
       int expected;
 
       store = index < GAPS;
+      kind = "add";
+      if (store)
+        kind = "store";
       writers = (index < 2 * GAPS) ? 1 : (index < 3 * GAPS) ? 2 : index - 3 * GAPS + 3;
       gap = (index < 3 * GAPS) ? index % GAPS : 0;
       base = BASE + 8 * index;
@@ -499,14 +503,14 @@
         expected = load_edge + LOAD_LATENCY + 1;
       if (verbose)
         $display("load %0d cycles behind %0d %s beats: seen %0d cycles after the first, latency %0d",
-                 load_edge - first_edge, writers, store ? "store" : "add", return_edge - first_edge,
+                 load_edge - first_edge, writers, kind, return_edge - first_edge,
                  return_edge - load_edge - 1);
       if (load_edge - first_edge != writers + gap)
         fail($sformatf("writer beats and load beat accepted over %0d cycles, meant %0d",
                        load_edge - first_edge, writers + gap));
       else if (return_edge != expected)
         fail($sformatf("load beat %0d cycles behind %0d %s beats seen returning at %0d, not %0d",
-                       load_edge - first_edge, writers, store ? "store" : "add",
+                       load_edge - first_edge, writers, kind,
                        return_edge - first_edge, expected - first_edge));
     end
   endtask

@@ -1,0 +1,166 @@
+# Sign-off of the top's ECO revision: the credit patch made on the routed base, with the
+# slice's ECO revision in every slice place
+include = "signoff/atu_top.limits.toml"
+design = "designs/atu_top_eco.json"
+
+[files]
+synth = "build/atu_top_eco/synth/atu_top.v"
+def = "build/atu_top_eco/6_final.def"
+gds = "build/atu_top_eco/6_final.gds"
+
+# Budgets of the ports that the specification leaves to the implementation: the resets,
+# timed like the other inputs of their clock, the scan chain ends, and every port in
+# shift, where the budgets stay as in func
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+# The register file's LEF is the run-time copy whose supply rails stay clear of its pins
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "build/kit/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The ECO slice's views are written from its routed layout, one corner a session. Its LEF
+# equals the base's, since the slice's pins are frozen.
+[[macro]]
+name = "atu_slice"
+lef = "build/atu_slice_eco/atu_slice.lef"
+gds = "build/atu_slice_eco/6_final.gds"
+lib = { slow = "build/atu_slice_eco/atu_slice_slow.lib", typical = "build/atu_slice_eco/atu_slice_typical.lib", fast = "build/atu_slice_eco/atu_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_top_shift.sdc"]
+
+# Each lane's address is a byte address of a 32-bit word, and its two low bits are ignored
+# (ATU interface, "Address map")
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[16]", "req_addr[17]", "req_addr[32]", "req_addr[33]", "req_addr[48]", "req_addr[49]", "req_addr[64]", "req_addr[65]", "req_addr[80]", "req_addr[81]", "req_addr[96]", "req_addr[97]", "req_addr[112]", "req_addr[113]"]
+reason = "bits 1:0 of each lane's byte address select a byte within the 32-bit word, and the interface specification has them ignored, since every request acts on a whole word"
+
+# Crossings from clk to ring_clk, all inside the ring block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.toggle"]
+reason = "the snapshot toggle flips once per published snapshot and enters the ring domain through the two-flop synchronizer u_ring.u_toggle_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_q"]
+reason = "the registered core reset reaches the ring domain only through the two-flop synchronizer u_ring.u_reset_sync, whose output zeroes the ring-side copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snap_load", "u_ring.snap_store", "u_ring.snap_add", "u_ring.snap_idle", "u_ring.snap_illegal", "u_ring.snap_age"]
+reason = "the snapshot registers load only at the edge that flips the toggle and hold for 32 core cycles, and the ring side copies them when the synchronized toggle changes"
+
+[[inserted]]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops after the floorplan and joins each slice's chains with the top's core flops; the RTL has the scan ports, with scan_out and the slices' scan_in tied low. With scan_en low every slice flop takes its D input, so the slices' scan inputs, which the chains drive in the layout, are unread in this mode and are compared at their RTL value"
+
+# The assumed bump array of the specification's power plan: 54 um pitch, VDD and VSS in
+# alternate columns. Each bump lands on the pair of M9 stripes of its net beneath it, 1.5 um
+# either side of its centre, and feeds both.
+[power]
+sources.VDD = [
+  ["M9", 25.5, 36.5], ["M9", 28.5, 36.5],
+  ["M9", 25.5, 90.5], ["M9", 28.5, 90.5],
+  ["M9", 25.5, 144.5], ["M9", 28.5, 144.5],
+  ["M9", 25.5, 198.5], ["M9", 28.5, 198.5],
+  ["M9", 133.5, 36.5], ["M9", 136.5, 36.5],
+  ["M9", 133.5, 90.5], ["M9", 136.5, 90.5],
+  ["M9", 133.5, 144.5], ["M9", 136.5, 144.5],
+  ["M9", 133.5, 198.5], ["M9", 136.5, 198.5],
+  ["M9", 241.5, 36.5], ["M9", 244.5, 36.5],
+  ["M9", 241.5, 90.5], ["M9", 244.5, 90.5],
+  ["M9", 241.5, 144.5], ["M9", 244.5, 144.5],
+  ["M9", 241.5, 198.5], ["M9", 244.5, 198.5],
+  ["M9", 349.5, 36.5], ["M9", 352.5, 36.5],
+  ["M9", 349.5, 90.5], ["M9", 352.5, 90.5],
+  ["M9", 349.5, 144.5], ["M9", 352.5, 144.5],
+  ["M9", 349.5, 198.5], ["M9", 352.5, 198.5],
+  ["M9", 457.5, 36.5], ["M9", 460.5, 36.5],
+  ["M9", 457.5, 90.5], ["M9", 460.5, 90.5],
+  ["M9", 457.5, 144.5], ["M9", 460.5, 144.5],
+  ["M9", 457.5, 198.5], ["M9", 460.5, 198.5]
+]
+sources.VSS = [
+  ["M9", 79.5, 36.5], ["M9", 82.5, 36.5],
+  ["M9", 79.5, 90.5], ["M9", 82.5, 90.5],
+  ["M9", 79.5, 144.5], ["M9", 82.5, 144.5],
+  ["M9", 79.5, 198.5], ["M9", 82.5, 198.5],
+  ["M9", 187.5, 36.5], ["M9", 190.5, 36.5],
+  ["M9", 187.5, 90.5], ["M9", 190.5, 90.5],
+  ["M9", 187.5, 144.5], ["M9", 190.5, 144.5],
+  ["M9", 187.5, 198.5], ["M9", 190.5, 198.5],
+  ["M9", 295.5, 36.5], ["M9", 298.5, 36.5],
+  ["M9", 295.5, 90.5], ["M9", 298.5, 90.5],
+  ["M9", 295.5, 144.5], ["M9", 298.5, 144.5],
+  ["M9", 295.5, 198.5], ["M9", 298.5, 198.5],
+  ["M9", 403.5, 36.5], ["M9", 406.5, 36.5],
+  ["M9", 403.5, 90.5], ["M9", 406.5, 90.5],
+  ["M9", 403.5, 144.5], ["M9", 406.5, 144.5],
+  ["M9", 403.5, 198.5], ["M9", 406.5, 198.5],
+  ["M9", 511.5, 36.5], ["M9", 514.5, 36.5],
+  ["M9", 511.5, 90.5], ["M9", 514.5, 90.5],
+  ["M9", 511.5, 144.5], ["M9", 514.5, 144.5],
+  ["M9", 511.5, 198.5], ["M9", 514.5, 198.5]
+]
+
+# The revision is the base's routed layout with the patch's cells added. The base's DEF
+# holds 43,333 placed cells of the top's own, not counting taps and fill, so 1% is 433.
+[frozen]
+start = "build/atu_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_req_port.g_beat*first*", "u_req_port.last_age*", "u_req_port.add_banks*"]
+reason = "a functional ECO changes the netlist and places only its new cells; the ports, their pins, the outline and the clock tree stay as the base has them. The credit patch's new flops (the first-add marks of both beat slots, the last age and the banks added so far) join existing clock leaves and scan chains, so the clock tree gains them as sinks"
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 433

@@ -216,3 +216,4 @@ Records
    top_layout_1
    top_signoff_1
    handoff_1
+   mutants_2

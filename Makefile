@@ -91,9 +91,9 @@ SIGNOFF_CORES ?= 12
 
 signoff: final-slice views-slice final-top
 	mkdir -p build/signoff
-	signoff run signoff/atu_slice.toml -j $(SIGNOFF_CORES) > build/signoff-atu_slice.log 2>&1; slice=$$?; \
+	signoff run signoff/atu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-atu_slice.log 2>&1; slice=$$?; \
 	tail -n 1 build/signoff-atu_slice.log; \
-	signoff run signoff/atu_top.toml -j $(SIGNOFF_CORES) > build/signoff-atu_top.log 2>&1; top=$$?; \
+	signoff run signoff/atu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-atu_top.log 2>&1; top=$$?; \
 	tail -n 1 build/signoff-atu_top.log; \
 	$(MAKE) --no-print-directory -k own-checks > build/own-checks.log 2>&1; own=$$?; \
 	grep -E '^(atu_|SCAN |RESET X |make: \*\*\*)' build/own-checks.log; \

@@ -363,10 +363,10 @@ Power grid
      - 1.0 um
      - straps over the whole die, carrying the supply sideways from the bump columns
    * - M9
-     - 4.0 um
-     - 108 um
-     - under the bumps
-     - VDD at x = 27 + 108k um and VSS at x = 81 + 108k um, the bump columns of the
+     - 2.0 um
+     - 21.6 um (three of each net, 3.6 um apart)
+     - a VDD group centred on x = 27 um
+     - mesh over the whole die, a group of the right net under every bump column of the
        specification's power plan, and the top's supply pins
 
 The VSS strap of each layer follows its VDD strap at the spacing that the pitch leaves
@@ -376,12 +376,28 @@ the cut spacing rules of V6 to V8. A macro grid with only a connection from M6 t
 each slice's M6 straps to the M7 straps that cross it.
 
 Each rail's bump columns are 108 um apart, so M8 carries every slice's current up to 54 um
-sideways, and it set most of the drop. The first routed top had M8 straps of 1.6 um at a
-10.8 um pitch and the sign-off's analysis gave 3.47% on VDD and 3.07% on VSS against the
-top's 1.5% (run top_layout_1). In a trial at the floorplan, with only the slices' power and
-the same 40 feed points, 2.0 um straps at a 6.0 um pitch (the widest that M8 allows, 1 um
-apart) took the worst drop from 2.35% to 1.43%. Splitting each M9 column into 2 um stripes
-made it worse (2.60%), since the feed point then meets only part of the metal.
+sideways. The first routed top had M8 straps of 1.6 um at a 10.8 um pitch and dropped
+3.47% on VDD and 3.07% on VSS against the top's 1.5% (run top_layout_1). M8 straps of
+2.0 um at 6.0 um, the widest that M8 allows, took that to 2.22% and 2.23% (run
+top_signoff_1). Run record top_ir_1 splits that figure. The largest part lay on the
+slices' own M6 pins, because the analysis draws a slice's current at the middle of each pin
+and the die-wide M7 straps fell up to 5.9 um from it, differently on every slice. The next
+was M8, and a bump fed a single 4 um M9 stripe.
+
+M9 is now a mesh of 2 um stripes (the layer's widest) in groups of three of one net at a
+3.6 um pitch, on a 21.6 um period. The period puts a VDD group under every VDD bump column
+and, half a period on, a VSS group under every VSS column 54 um away, so each bump's feed
+lands on three stripes, and the current spreads through the mesh in both directions before
+M8 carries it sideways. M9 is no routing layer, so the rest of the layout is the same as
+before, and the drop came down to 2.09% on VDD (run top_grid_11).
+
+Two further changes met the 1.5% (1.45% on VDD and 1.24% on VSS, run top_grid_8): each
+slice with M7 pairs of its own every 5.4 um and one pair over its middle, and repair
+margins of 20% slew and 10% capacitance. The denser M7 over the south row of slices took
+routing room from the south pin field, though. That layout missed setup by 3.3 ps on a
+lane request input and the slew limit at one pin, and with the old margins global routing
+ended with overflow there. Run record top_ir_1 has the attempts. The top's drop stays
+open until the south pin field has the room for the denser M7.
 
 Clock trunk
 -----------

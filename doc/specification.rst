@@ -509,10 +509,12 @@ directions, with the first at x = 27 um, y = 36.5 um from the die's lower
 left corner. That gives ten columns (x = 27, 81, ... 513 um) and four rows
 (y = 36.5, 90.5, 144.5 and 198.5 um). The nets alternate by column: columns
 at x = 27, 135, 243, 351 and 459 um are VDD and columns at x = 81, 189, 297,
-405 and 513 um are VSS, 20 bumps of each. The M9 grid places a stripe of the
-matching net under every bump column. Static IR analysis feeds the top grid
-only at these 40 points, on M9. The slice's analysis feeds its grid at its M6
-supply pins.
+405 and 513 um are VSS, 20 bumps of each. The top's M9 is a mesh of 2 um
+stripes in groups of three of one net at a 3.6 um pitch, and a group of the
+bump's net lies under every bump, its middle stripe on the bump's centre.
+Static IR analysis feeds the top grid only at these 40 bumps, each on the
+three stripes of its group. The slice's analysis
+feeds its grid at its M6 supply pins.
 
 Each SRAM counts 1.2 mW on top of what its Liberty gives. That Liberty charges
 1.345 pJ for each edge of each of its two clocks (``rclk`` and ``wclk``). A

@@ -101,52 +101,52 @@ stage = "layout"
 reason = "the layout swaps in scan flops after the floorplan and joins each slice's chains with the top's core flops; the RTL has the scan ports, with scan_out and the slices' scan_in tied low. With scan_en low every slice flop takes its D input, so the slices' scan inputs, which the chains drive in the layout, are unread in this mode and are compared at their RTL value"
 
 # The assumed bump array of the specification's power plan: 54 um pitch, VDD and VSS in
-# alternate columns. Each bump lands on the pair of M9 stripes of its net beneath it, 1.5 um
-# either side of its centre, and feeds both.
+# alternate columns. Each bump lands on the group of three M9 stripes of its net beneath
+# it, 3.6 um apart with the middle one on its centre, and feeds all three.
 [power]
 sources.VDD = [
-  ["M9", 25.5, 36.5], ["M9", 28.5, 36.5],
-  ["M9", 25.5, 90.5], ["M9", 28.5, 90.5],
-  ["M9", 25.5, 144.5], ["M9", 28.5, 144.5],
-  ["M9", 25.5, 198.5], ["M9", 28.5, 198.5],
-  ["M9", 133.5, 36.5], ["M9", 136.5, 36.5],
-  ["M9", 133.5, 90.5], ["M9", 136.5, 90.5],
-  ["M9", 133.5, 144.5], ["M9", 136.5, 144.5],
-  ["M9", 133.5, 198.5], ["M9", 136.5, 198.5],
-  ["M9", 241.5, 36.5], ["M9", 244.5, 36.5],
-  ["M9", 241.5, 90.5], ["M9", 244.5, 90.5],
-  ["M9", 241.5, 144.5], ["M9", 244.5, 144.5],
-  ["M9", 241.5, 198.5], ["M9", 244.5, 198.5],
-  ["M9", 349.5, 36.5], ["M9", 352.5, 36.5],
-  ["M9", 349.5, 90.5], ["M9", 352.5, 90.5],
-  ["M9", 349.5, 144.5], ["M9", 352.5, 144.5],
-  ["M9", 349.5, 198.5], ["M9", 352.5, 198.5],
-  ["M9", 457.5, 36.5], ["M9", 460.5, 36.5],
-  ["M9", 457.5, 90.5], ["M9", 460.5, 90.5],
-  ["M9", 457.5, 144.5], ["M9", 460.5, 144.5],
-  ["M9", 457.5, 198.5], ["M9", 460.5, 198.5]
+  ["M9", 23.4, 36.5], ["M9", 27.0, 36.5], ["M9", 30.6, 36.5],
+  ["M9", 23.4, 90.5], ["M9", 27.0, 90.5], ["M9", 30.6, 90.5],
+  ["M9", 23.4, 144.5], ["M9", 27.0, 144.5], ["M9", 30.6, 144.5],
+  ["M9", 23.4, 198.5], ["M9", 27.0, 198.5], ["M9", 30.6, 198.5],
+  ["M9", 131.4, 36.5], ["M9", 135.0, 36.5], ["M9", 138.6, 36.5],
+  ["M9", 131.4, 90.5], ["M9", 135.0, 90.5], ["M9", 138.6, 90.5],
+  ["M9", 131.4, 144.5], ["M9", 135.0, 144.5], ["M9", 138.6, 144.5],
+  ["M9", 131.4, 198.5], ["M9", 135.0, 198.5], ["M9", 138.6, 198.5],
+  ["M9", 239.4, 36.5], ["M9", 243.0, 36.5], ["M9", 246.6, 36.5],
+  ["M9", 239.4, 90.5], ["M9", 243.0, 90.5], ["M9", 246.6, 90.5],
+  ["M9", 239.4, 144.5], ["M9", 243.0, 144.5], ["M9", 246.6, 144.5],
+  ["M9", 239.4, 198.5], ["M9", 243.0, 198.5], ["M9", 246.6, 198.5],
+  ["M9", 347.4, 36.5], ["M9", 351.0, 36.5], ["M9", 354.6, 36.5],
+  ["M9", 347.4, 90.5], ["M9", 351.0, 90.5], ["M9", 354.6, 90.5],
+  ["M9", 347.4, 144.5], ["M9", 351.0, 144.5], ["M9", 354.6, 144.5],
+  ["M9", 347.4, 198.5], ["M9", 351.0, 198.5], ["M9", 354.6, 198.5],
+  ["M9", 455.4, 36.5], ["M9", 459.0, 36.5], ["M9", 462.6, 36.5],
+  ["M9", 455.4, 90.5], ["M9", 459.0, 90.5], ["M9", 462.6, 90.5],
+  ["M9", 455.4, 144.5], ["M9", 459.0, 144.5], ["M9", 462.6, 144.5],
+  ["M9", 455.4, 198.5], ["M9", 459.0, 198.5], ["M9", 462.6, 198.5]
 ]
 sources.VSS = [
-  ["M9", 79.5, 36.5], ["M9", 82.5, 36.5],
-  ["M9", 79.5, 90.5], ["M9", 82.5, 90.5],
-  ["M9", 79.5, 144.5], ["M9", 82.5, 144.5],
-  ["M9", 79.5, 198.5], ["M9", 82.5, 198.5],
-  ["M9", 187.5, 36.5], ["M9", 190.5, 36.5],
-  ["M9", 187.5, 90.5], ["M9", 190.5, 90.5],
-  ["M9", 187.5, 144.5], ["M9", 190.5, 144.5],
-  ["M9", 187.5, 198.5], ["M9", 190.5, 198.5],
-  ["M9", 295.5, 36.5], ["M9", 298.5, 36.5],
-  ["M9", 295.5, 90.5], ["M9", 298.5, 90.5],
-  ["M9", 295.5, 144.5], ["M9", 298.5, 144.5],
-  ["M9", 295.5, 198.5], ["M9", 298.5, 198.5],
-  ["M9", 403.5, 36.5], ["M9", 406.5, 36.5],
-  ["M9", 403.5, 90.5], ["M9", 406.5, 90.5],
-  ["M9", 403.5, 144.5], ["M9", 406.5, 144.5],
-  ["M9", 403.5, 198.5], ["M9", 406.5, 198.5],
-  ["M9", 511.5, 36.5], ["M9", 514.5, 36.5],
-  ["M9", 511.5, 90.5], ["M9", 514.5, 90.5],
-  ["M9", 511.5, 144.5], ["M9", 514.5, 144.5],
-  ["M9", 511.5, 198.5], ["M9", 514.5, 198.5]
+  ["M9", 77.4, 36.5], ["M9", 81.0, 36.5], ["M9", 84.6, 36.5],
+  ["M9", 77.4, 90.5], ["M9", 81.0, 90.5], ["M9", 84.6, 90.5],
+  ["M9", 77.4, 144.5], ["M9", 81.0, 144.5], ["M9", 84.6, 144.5],
+  ["M9", 77.4, 198.5], ["M9", 81.0, 198.5], ["M9", 84.6, 198.5],
+  ["M9", 185.4, 36.5], ["M9", 189.0, 36.5], ["M9", 192.6, 36.5],
+  ["M9", 185.4, 90.5], ["M9", 189.0, 90.5], ["M9", 192.6, 90.5],
+  ["M9", 185.4, 144.5], ["M9", 189.0, 144.5], ["M9", 192.6, 144.5],
+  ["M9", 185.4, 198.5], ["M9", 189.0, 198.5], ["M9", 192.6, 198.5],
+  ["M9", 293.4, 36.5], ["M9", 297.0, 36.5], ["M9", 300.6, 36.5],
+  ["M9", 293.4, 90.5], ["M9", 297.0, 90.5], ["M9", 300.6, 90.5],
+  ["M9", 293.4, 144.5], ["M9", 297.0, 144.5], ["M9", 300.6, 144.5],
+  ["M9", 293.4, 198.5], ["M9", 297.0, 198.5], ["M9", 300.6, 198.5],
+  ["M9", 401.4, 36.5], ["M9", 405.0, 36.5], ["M9", 408.6, 36.5],
+  ["M9", 401.4, 90.5], ["M9", 405.0, 90.5], ["M9", 408.6, 90.5],
+  ["M9", 401.4, 144.5], ["M9", 405.0, 144.5], ["M9", 408.6, 144.5],
+  ["M9", 401.4, 198.5], ["M9", 405.0, 198.5], ["M9", 408.6, 198.5],
+  ["M9", 509.4, 36.5], ["M9", 513.0, 36.5], ["M9", 516.6, 36.5],
+  ["M9", 509.4, 90.5], ["M9", 513.0, 90.5], ["M9", 516.6, 90.5],
+  ["M9", 509.4, 144.5], ["M9", 513.0, 144.5], ["M9", 516.6, 144.5],
+  ["M9", 509.4, 198.5], ["M9", 513.0, 198.5], ["M9", 516.6, 198.5]
 ]
 
 # The revision is the base's routed layout with the patch's cells added. The base's DEF

@@ -25,13 +25,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 # the drop, so its straps are as wide as the layer allows (2 um) and 1 um apart.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
-# Bump columns
-set bump_pitch 54.0
+# M9 mesh
+# Stripes come in groups of three of one net at a 3.6 um pitch, so that a bump lands on
+# three stripes of its net. The 21.6 um period puts a VDD group under every VDD bump column
+# and, half a period on, a VSS group under every VSS column 54 um away. M9 stripes may be
+# at most 2 um wide.
 set bump_first 27.0
-set m9_width 4.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
-  -spacing [expr {$bump_pitch - $m9_width}] -offset [expr {$bump_first - $m9_width / 2 - $core_west}] \
-  -starts_with POWER
+set m9_pitch 21.6
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch $m9_pitch \
+  -nets {VDD VDD VDD VSS VSS VSS} \
+  -offset [expr {fmod($bump_first - 3.6 - $core_west + $m9_pitch, $m9_pitch)}]
 
 # Via arrays above M6 at the cut pitch that the spacing rules of V6, V7 and V8 allow; the
 # tool's default arrays are denser and break them.

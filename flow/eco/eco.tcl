@@ -58,10 +58,23 @@ set flops {}
 set touched {}
 set removed 0
 
+# The database keeps brackets inside hierarchical names escaped, as the netlist reader made
+# them, so a name of the plan is tried both ways.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_prefix {prefix} {
+  set ::prefix $prefix
+}
+
 proc plan_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
-    if {![string match eco_net_* $name]} {
+    set net [$::block findNet [escaped $name]]
+  }
+  if {$net eq "NULL"} {
+    if {![string match ${::prefix}net_* $name]} {
       utl::error FLW 961 "net $name of the plan is not in the base"
     }
     set net [odb::dbNet_create $::block $name]
@@ -72,6 +85,9 @@ proc plan_net {name} {
 
 proc plan_inst {name} {
   set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [escaped $name]]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 962 "cell $name of the plan is not in the base"
   }
@@ -92,7 +108,7 @@ proc eco_cell {name master pins} {
 }
 
 proc eco_flop {name master clock pins} {
-  set inst [eco_cell $name $master $pins]
+  set inst [eco_cell [escaped $name] $master $pins]
   lappend ::flops [list $inst $clock]
 }
 
@@ -241,6 +257,10 @@ foreach inst $added {
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# New cells keep a site free on each side, so that a large patch does not pack its pins
+# closer than the router can reach them
+set_placement_padding -instances $added -left 1 -right 1
 legalize
 
 # Clock tree leaves: the port or clock gate each flop's clock comes from
@@ -266,6 +286,7 @@ proc clock_root {net} {
       }
     }
   }
+  set root [string map {\\ {}} $root]
   dict set ::roots [$net getName] $root
   return $root
 }

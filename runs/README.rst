@@ -199,6 +199,106 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - 6,016
+   * - top_grid_1
+     - atu_top
+     - 166e2c9 with the run's settings
+     - routing, extracted
+     - -3.3
+     - -3.3
+     - +17.5
+     - none
+     - 0
+     - 5,812
+   * - top_grid_2
+     - atu_top
+     - 166e2c9 with the run's settings
+     - global routing, failed
+     - \-
+     - \-
+     - \-
+     - south pin field
+     - \-
+     - \-
+   * - top_grid_3
+     - atu_top
+     - 166e2c9 with the run's settings
+     - global routing, failed
+     - \-
+     - \-
+     - \-
+     - south pin field
+     - \-
+     - \-
+   * - top_grid_5
+     - atu_top
+     - 166e2c9 with the run's settings
+     - routing, extracted
+     - \-
+     - \-
+     - -4.3
+     - allowed
+     - 0
+     - 5,807
+   * - top_grid_6
+     - atu_top
+     - 166e2c9 with the run's settings
+     - detailed routing, stopped
+     - \-
+     - \-
+     - \-
+     - allowed
+     - 5,431
+     - \-
+   * - top_grid_7
+     - atu_top
+     - 166e2c9 with the run's settings
+     - global routing, failed
+     - \-
+     - \-
+     - \-
+     - south pin field
+     - \-
+     - \-
+   * - top_grid_8
+     - atu_top
+     - 166e2c9 with the run's settings
+     - routing, extracted
+     - -3.3
+     - -3.3
+     - +17.5
+     - none
+     - 0
+     - 5,812
+   * - top_grid_9
+     - atu_top
+     - 166e2c9 with the run's settings
+     - routing, extracted
+     - -69.5
+     - -279.2
+     - +17.5
+     - none
+     - 0
+     - 5,816
+   * - top_grid_10
+     - atu_top
+     - 166e2c9 with the run's settings
+     - routing
+     - -21.9
+     - \-
+     - +17.1
+     - none
+     - 0
+     - 5,794
+   * - top_grid_11
+     - atu_top
+     - a384ce2
+     - routing, extracted
+     - +116.2
+     - 0
+     - +8.5
+     - none
+     - 0
+     - 6,016
 
 Records
 -------
@@ -217,3 +317,4 @@ Records
    top_signoff_1
    handoff_1
    mutants_2
+   top_ir_1

@@ -243,7 +243,9 @@ vias. The static IR drop limit of 2% per rail is shared as 1.5% in the top
 and 0.5% in a slice. The top's analysis feeds the grid only at an assumed
 bump array on a 54 um pitch over the die, given in the ATU specification
 (section Power plan). The chip's bump map must be at least as dense over the
-block, or the analysis is run again with the real map.
+block, or the analysis is run again with the real map. Each bump must land on
+the three M9 stripes of its net beneath it, which span 9.2 um across the bump
+column, because the analysis feeds all three.
 
 Each level keeps to its share of the drop in its own analysis, except the top
 as it stands:
@@ -260,7 +262,7 @@ as it stands:
      - 0.478% (3.35 mV), run slice_signoff_3
    * - ``atu_top``
      - 1.5%
-     - 2.22% on VDD and 2.23% on VSS (15.6 mV), run top_signoff_1, open
+     - 2.09% on VDD (14.7 mV) and 1.89% on VSS, run top_grid_11, open
 
 Sign-off put the block at 166.6 mW on its bench workload (run top_signoff_1),
 of which 154.8 mW are the eight slices at 19.35 mW each (run slice_signoff_3).
@@ -420,9 +422,11 @@ Status
 
 The block is not yet signed off. The slice passes its whole sign-off. The top
 passes every check of its whole sign-off run but static IR drop, which reads
-2.22% on VDD and 2.23% on VSS against the top's 1.5% share of the 2% per rail
-(run top_signoff_1). That figure assumes the regular bump array of the ATU
-specification (section Power plan), in which each rail's bump columns lie
-108 um apart. A bump map with both rails in every column would shorten the
-M8 straps' sideways run, and the drop should be analyzed again once the chip's
-bump map is known. This section is updated with every sign-off run.
+2.09% on VDD and 1.89% on VSS against the top's 1.5% share of the 2% per rail
+(run top_grid_11, layout of commit a384ce2). That figure assumes the regular
+bump array of the ATU specification (section Power plan), in which each rail's
+bump columns lie 108 um apart. The largest part of the drop is where the
+slices' M6 pins meet the top's M7 straps, and M7 straps of each slice's own
+over its pins met the limit in a trial (run top_grid_8) but crowded the south
+pin field. The drop should be analyzed again once the chip's bump map is
+known. This section is updated with every sign-off run.

@@ -299,6 +299,16 @@ A dash means the stage did not measure it.
      - none
      - 0
      - 6,016
+   * - eco_slice_1
+     - atu_slice
+     - e918144
+     - signed-zero ECO on the routed base, sign-off checks
+     - +31.1
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,933
 
 Records
 -------
@@ -318,3 +328,4 @@ Records
    handoff_1
    mutants_2
    top_ir_1
+   eco_slice_1

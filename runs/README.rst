@@ -309,6 +309,26 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - 2,933
+   * - clean_signoff_1
+     - atu_slice
+     - a384ce2
+     - sign-off, SIGNOFF PASS
+     - +31.1
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,931
+   * - clean_signoff_1
+     - atu_top
+     - a384ce2
+     - sign-off, SIGNOFF OPEN (IR drop)
+     - +116.2
+     - 0
+     - +8.5
+     - \-
+     - 0
+     - 6,016
 
 Records
 -------
@@ -328,4 +348,5 @@ Records
    handoff_1
    mutants_2
    top_ir_1
+   clean_signoff_1
    eco_slice_1

@@ -22,11 +22,11 @@ atu_top,core_area_um2,124065
 atu_top,die_area_um2,124894
 atu_top,excepted_endpoints,404
 atu_top,exceptions,6
-atu_top,hold_slack_ns,0.007702
+atu_top,hold_slack_ns,0.00848
 atu_top,max_delays_ns,1.176
 atu_top,period_ns,1.176
-atu_top,power_mw,166.616
-atu_top,setup_slack_ns,0.116661
+atu_top,power_mw,166.611
+atu_top,setup_slack_ns,0.116237
 atu_top,synth_cells,24729
 atu_top,timed_endpoints,19934
 atu_top,wire_length_um,504539

@@ -77,26 +77,42 @@ early: $(SLICE_BUILD)/3_place.def $(TOP_SYNTH)/atu_top.v
 ci: model-test signoff-function place-slice check-floorplan check-floorplan-fails equiv-slice early
 
 # Every level to GDS, then sign-off of each, slice first, and the project's own checks.
-# Sign-off's verdict is its last line. The own checks all run, and the target fails if any
-# of them or either sign-off run failed.
+# Sign-off's verdict is its last line. Both revisions are built, each configuration is
+# signed off in turn (a revision's slice before its top, whose levels check needs it), and
+# the own checks run on the base and then on the ECO revision's layouts. Every part runs,
+# and the target fails if any of them failed.
 OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-top \
 	check-scan-slice check-scan-slice-fails check-scan-top \
 	check-clock-slice check-clock-slice-fails check-clock-top \
 	check-vt-slice check-vt-slice-fails check-vt-top \
 	check-reset-x check-reset-x-fails check-flat-timing check-flat-timing-fails
 
-.PHONY: signoff own-checks
+OWN_CHECKS_ECO = check-scan-slice check-scan-top check-clock-slice check-clock-top \
+	check-vt-slice check-vt-top check-flat-timing
+
+SIGNOFF_CONFIGS = atu_slice atu_top atu_slice_eco atu_top_eco
+
+.PHONY: signoff own-checks own-checks-eco
 
 SIGNOFF_CORES ?= 12
 
-signoff: final-slice views-slice final-top
+signoff: final-slice views-slice final-top eco
 	mkdir -p build/signoff
-	signoff run signoff/atu_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-atu_slice.log 2>&1; slice=$$?; \
-	tail -n 1 build/signoff-atu_slice.log; \
-	signoff run signoff/atu_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-atu_top.log 2>&1; top=$$?; \
-	tail -n 1 build/signoff-atu_top.log; \
-	$(MAKE) --no-print-directory -k own-checks > build/own-checks.log 2>&1; own=$$?; \
-	grep -E '^(atu_|SCAN |RESET X |make: \*\*\*)' build/own-checks.log; \
-	test $$slice -eq 0 -a $$top -eq 0 -a $$own -eq 0
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-$$config.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff-$$config.log; \
+	done; \
+	for checks in own-checks own-checks-eco; do \
+	  $(MAKE) --no-print-directory -k $$checks > build/$$checks.log 2>&1 || status=1; \
+	  grep -E '^(atu_|SCAN |RESET X |make: \*\*\*)' build/$$checks.log; \
+	done; \
+	test $$status -eq 0
 
 own-checks: $(OWN_CHECKS)
+
+# The same checks on the ECO revision's layouts, in a folder of their own
+own-checks-eco:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_ECO) CHECKS=build/eco_check/own \
+	  SLICE_CHECK_DB=$(SLICE_ECO_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_ECO_RESULTS)/6_final.odb \
+	  SLICE_CHECK_DEF=$(SLICE_ECO)/6_final.def TOP_CHECK_DEF=$(TOP_ECO)/6_final.def

@@ -329,6 +329,16 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - 6,016
+   * - slice_eco_signoff_1
+     - atu_slice_eco
+     - 4280675
+     - sign-off, SIGNOFF PASS
+     - +31.1
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,933
 
 Records
 -------

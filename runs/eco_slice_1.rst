@@ -81,3 +81,21 @@ Not checked here
 The whole sign-off of the revision (bench, gate simulation, DRC, LVS, IR drop and the rest)
 is left to its own run, and so is the rtl check against the patched RTL. The base netlist
 and its sign-off are untouched.
+
+Whole sign-off of the revision
+------------------------------
+
+A whole run of ``signoff run signoff/atu_slice_eco.toml -j 12 --record`` on the same
+revision (run slice_eco_signoff_1, commit 4280675) gave SIGNOFF PASS in 13 minutes, with
+29 checks passing, ``frozen`` and the three goals (cells added, cells moved, die area)
+among them::
+
+   PASS  frozen       5 of 5 items passed, 128 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS atu_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup and hold slack are +31.1 and +17.6 ps as in the base, the power on the bench
+workload is 19.36 mW, and the bench of the revision reports 180 cycles for the credit
+case's first quad against 177 for a later one. The mutants of the revision leave the
+base's one survivor (slice 4, the record's valid reset). The figures are in
+``runs/signoff.csv`` under ``atu_slice_eco``.

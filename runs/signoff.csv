@@ -14,6 +14,23 @@ atu_slice,setup_slack_ns,0.031115
 atu_slice,synth_cells,18412
 atu_slice,timed_endpoints,16038
 atu_slice,wire_length_um,134750
+atu_slice_eco,bench_chain_cycles_per_group,3
+atu_slice_eco,bench_credit_first_quad_cycles,180
+atu_slice_eco,bench_credit_later_quad_cycles,177
+atu_slice_eco,bench_lane_ops_per_cycle,8
+atu_slice_eco,bench_load_latency_cycles,6
+atu_slice_eco,cell_area_um2,2933.01
+atu_slice_eco,core_area_um2,10353.2
+atu_slice_eco,die_area_um2,10609
+atu_slice_eco,excepted_endpoints,0
+atu_slice_eco,exceptions,2
+atu_slice_eco,hold_slack_ns,0.017577
+atu_slice_eco,period_ns,1.176
+atu_slice_eco,power_mw,19.356
+atu_slice_eco,setup_slack_ns,0.031105
+atu_slice_eco,synth_cells,18373
+atu_slice_eco,timed_endpoints,16038
+atu_slice_eco,wire_length_um,134938
 atu_top,bench_chain_cycles_per_group,3
 atu_top,bench_lane_ops_per_cycle,8
 atu_top,bench_load_latency_cycles,6

@@ -339,6 +339,16 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - 2,933
+   * - eco_top_1
+     - atu_top
+     - 2149cf6 to fb657e7
+     - credit ECO on the routed base, detailed routing, failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 69,809
+     - \-
 
 Records
 -------
@@ -360,3 +370,4 @@ Records
    top_ir_1
    clean_signoff_1
    eco_slice_1
+   eco_top_1

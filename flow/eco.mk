@@ -29,7 +29,10 @@ $(sort $(SLICE_ECO_SOURCES) $(TOP_ECO_SOURCES)): $(ECO_SRC)/.stamp
 # The plan compares functional mode: scan enable held low, and the scan ports, which the
 # layout rewires, left out
 ECO_LIBS = $(addprefix --lib ,$(call kit-libs,SS) $(REGFILE_LIB))
-ECO_PLAN_OPTIONS = --hold scan_en=0 --skip 'scan_out.*'
+ECO_PLAN_OPTIONS = --hold scan_en=0 --skip 'scan_out.*' --limit $(ECO_CELL_LIMIT)
+
+# The [frozen] goal of both ECO configurations: a plan that adds more stops before layout
+ECO_CELL_LIMIT ?= 300
 
 .PHONY: eco eco-slice eco-top eco-views-slice check-scan-eco
 

@@ -77,10 +77,11 @@ early: $(SLICE_BUILD)/3_place.def $(TOP_SYNTH)/atu_top.v
 ci: model-test signoff-function place-slice check-floorplan check-floorplan-fails equiv-slice early
 
 # Every level to GDS, then sign-off of each, slice first, and the project's own checks.
-# Sign-off's verdict is its last line. Both revisions are built, each configuration is
-# signed off in turn (a revision's slice before its top, whose levels check needs it), and
-# the own checks run on the base and then on the ECO revision's layouts. Every part runs,
-# and the target fails if any of them failed.
+# Sign-off's verdict is its last line. The ECO revision is built on the base, each
+# configuration is signed off in turn (a revision's slice before its top, whose levels
+# check needs it), and the own checks run on the base and then on the ECO revision's
+# layouts. Every part runs even where an earlier one failed, and the target fails if any
+# of them failed.
 OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-top \
 	check-scan-slice check-scan-slice-fails check-scan-top \
 	check-clock-slice check-clock-slice-fails check-clock-top \
@@ -96,9 +97,10 @@ SIGNOFF_CONFIGS = atu_slice atu_top atu_slice_eco atu_top_eco
 
 SIGNOFF_CORES ?= 12
 
-signoff: final-slice views-slice final-top eco
+signoff: final-slice views-slice final-top
 	mkdir -p build/signoff
 	status=0; \
+	$(MAKE) --no-print-directory eco > build/eco.log 2>&1 || { status=1; tail -n 5 build/eco.log; }; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-$$config.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff-$$config.log; \

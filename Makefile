@@ -100,7 +100,7 @@ SIGNOFF_CORES ?= 12
 signoff: final-slice views-slice final-top
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) --no-print-directory eco > build/eco.log 2>&1 || { status=1; tail -n 5 build/eco.log; }; \
+	$(MAKE) --no-print-directory -k eco > build/eco.log 2>&1 || { status=1; tail -n 5 build/eco.log; }; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-$$config.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff-$$config.log; \

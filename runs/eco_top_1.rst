@@ -69,6 +69,13 @@ kept and its netlist put in place of the base arbiter's cells, which needs a syn
 setting the base did not use, or the rule can be written as a small patch netlist on the
 base's ``credit_ok`` nets and proved like any plan.
 
+Since commit c722b07 the stage stops at the plan when it adds more than the 300 cells that
+the [frozen] goal allows, about seven minutes in::
+
+   the plan with kept gates differs at 38 endpoints (u_req_xbar.sreq_last[3]$_DFF_P_/D, ...); copying the cones instead
+   cones: 4592 cells, 497 pins, 0 s
+   the plan adds 4592 cells, more than the 300 an ECO may add
+
 Not checked
 -----------
 

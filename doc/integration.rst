@@ -18,8 +18,9 @@ takes the layouts as they stand and never starts a layout stage, and
 ``SHA256SUMS`` in each folder lists what it wrote. The base
 revision comes from ``build/atu_slice`` and ``build/atu_top``. The ECO
 revision comes from the ECO stage's ``build/atu_slice_eco`` and
-``build/atu_top_eco`` with ``make handoff REVISIONS="base eco"``, and has no
-views yet. The views are built outputs and are not kept in the repository.
+``build/atu_top_eco`` with ``make handoff REVISIONS="base eco"``. The ECO
+slice's views are built (run slice_eco_signoff_1 signs that layout off), and the
+ECO top has no layout yet, so it has no views. The views are built outputs and are not kept in the repository.
 
 .. list-table:: Files of one level (``LEVEL`` is ``atu_slice`` or ``atu_top``)
    :header-rows: 1
@@ -325,7 +326,11 @@ revision carries two changes, each described in the ATU interface document
 
 Both revisions keep the contract and the bounds above, so the chip needs the
 same integration for either. Their views differ in timing and layout, and
-the figures in these notes are those of the base revision.
+the figures in these notes are those of the base revision. The ECO slice
+passes its whole sign-off (run slice_eco_signoff_1). The credit change has no
+routed top yet, because its change to the top's netlist is far larger than
+an ECO may make (run record eco_top_1), so the ECO revision cannot be handed
+off as a whole.
 
 Estimates
 =========

@@ -422,6 +422,11 @@ register files untimed. The top's ``shift`` rows therefore cover only its
 free registers, and sign-off's figures, which time every register, are the
 ones to go by. Run handoff_1 has the typical corner too.
 
+The views were built again on the top's layout of commit a384ce2 (run
+clean_signoff_1), whose M9 grid differs from the one above. The read-back
+passed every file again. The top's worst func slack read +127.7 ps setup at
+SS and +9.3 ps hold at FF, against sign-off's +116.2 and +8.5 ps.
+
 Status
 ======
 

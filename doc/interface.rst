@@ -523,8 +523,11 @@ testbench can use as its drain timeout.
 Inside the block, each bank has a credit count of free entries in its sort
 window. The base revision sends a request to a bank when it has one credit,
 and the credit ECO waits for four before it sends the first add of an
-instruction to a bank. Neither rule is visible at the ports except through the
-timing of ``req_ready``, and both revisions follow the rule above.
+instruction to a bank. Strictly, the ECO holds the first request to the bank
+from each beat of the instruction that carries an add, which is its first add
+whenever the slots of a beat share one op. Neither rule is visible at the
+ports except through the timing of ``req_ready``, and both revisions follow
+the rule above.
 
 Each bank takes one request per cycle. A chain of quad groups to one word
 retires one group every three cycles, because of the accumulate loop. Chains

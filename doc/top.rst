@@ -267,11 +267,33 @@ Each slice has a credit counter of free entries in its sort window. It is
 reset to ``WINDOW_DEPTH`` (24), is decremented by each send and is incremented
 by the slice's ``sret_credit`` after one register in the spine. In the base
 revision a send needs one credit. The rule is one small block (``credit_ok``),
-used by the grant and by ``beat_done``. The credit ECO marks the first add of
-an instruction to each bank at acceptance, with one flag per bank that a beat
-with a new age clears, stores the mark in the entry, and makes the block ask
-for four credits for a marked entry. The counters, the grant order and the
-ready rule stay as they are.
+used by the grant and by ``beat_done``. The counters, the grant order and the
+ready rule are the same in both revisions.
+
+The credit ECO makes the first add of an instruction to each slice wait for
+four credits. The port tells the arbiter which slot takes a beat, whether the
+beat holds adds, and whether its age differs from the last accepted one,
+which starts a new instruction. Each beat slot keeps one flag per slice
+(``first_left``), set when the slot takes a beat and cleared once it sends to
+that slice, and a flag that it holds adds (``slot_adds``). The lowest entry of
+a beat for a slice goes first, so the flag covers exactly the beat's first
+request there. ``banks_seen`` collects, one flag per bank, the banks that the
+instruction's earlier beats reached. It is filled from each beat's pending
+entries in its first cycle in the slot, and emptied one cycle after a new
+instruction was accepted. In a beat's first cycle the slot's flags for those
+banks are dropped. A request from a slot that holds adds and still has the
+slice's flag needs four credits (``credit_ok`` per slice and beat).
+
+Nothing of this is worked out from the request inputs in the cycle they
+arrive, because they come late (530 ps of the 1,176 ps cycle) and the first
+layout of the change missed setup there by over 400 ps (run record
+eco_top_2). The change stays at 37 flops and 229 gates. For the same
+reason the mark falls on the first request of an add-carrying beat to each
+bank, not on its first add. The two are the same when the slots of a beat
+share one op, which is the case for every warp instruction. In a beat with
+mixed ops (rule 6 of the LSU contract) a load or store can take the
+four-credit wait in place of the add behind it. Results do not change in
+either case.
 
 
 Request crossbar

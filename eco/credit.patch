@@ -11,15 +11,17 @@ diff -ruN a/rtl/top/atu_arbiter.sv b/rtl/top/atu_arbiter.sv
  module atu_arbiter
    import atu_pkg::*;
  (
-@@ -14,6 +15,7 @@
+@@ -14,6 +15,9 @@
    input  logic [1:0][LANE_SLOTS-1:0]            pending,
    input  logic [1:0]                            held_next,
    input  logic [1:0][LANE_SLOTS-1:0][2:0]       entry_bank,
-+  input  logic [1:0][LANE_SLOTS-1:0]            entry_first,
++  input  logic [1:0]                            beat_load,
++  input  logic                                  beat_adds,
++  input  logic                                  new_instruction,
  
    // Grants
    output logic [SLICES-1:0][1:0][LANE_SLOTS-1:0] grant,
-@@ -26,10 +28,12 @@
+@@ -26,15 +30,25 @@
  );
  
    localparam int CREDIT_BITS = $clog2(WINDOW_DEPTH + 1);
@@ -28,12 +30,25 @@ diff -ruN a/rtl/top/atu_arbiter.sv b/rtl/top/atu_arbiter.sv
    logic                                    older;
    logic [SLICES-1:0][CREDIT_BITS-1:0]      credits;
 -  logic [SLICES-1:0]                       credit_ok;
-+  logic [SLICES-1:0][1:0]                  marked;
 +  logic [SLICES-1:0][1:0]                  credit_ok;
    logic [SLICES-1:0][1:0][LANE_SLOTS-1:0]  wanted;
    logic [SLICES-1:0][1:0][LANE_SLOTS-1:0]  lowest;
    logic [SLICES-1:0][1:0]                  asks;
-@@ -47,16 +51,7 @@
+   logic [SLICES-1:0][1:0]                  beat_turn;
+   logic [SLICES-1:0]                       send;
++  logic [SLICES-1:0][1:0]                  asks_turn;
++  logic [SLICES-1:0][1:0]                  first_left;
++  logic [SLICES-1:0][1:0]                  first_kept;
++  logic [SLICES-1:0][1:0]                  first_held;
++  logic [1:0]                              slot_adds;
++  logic [1:0]                              fresh_adds;
++  logic [1:0]                              fresh_same;
++  logic                                    new_start;
++  logic [SLICES-1:0]                       banks_seen;
+ 
+   // Beat order
+   // older names the beat slot of the older beat. It moves to the other slot
+@@ -47,15 +61,6 @@
      end
    end
  
@@ -46,41 +61,81 @@ diff -ruN a/rtl/top/atu_arbiter.sv b/rtl/top/atu_arbiter.sv
 -    end
 -  end
 -
--  // Grant per slice
-+  // Lowest pending entry per slice
+   // Grant per slice
    // The lowest pending entry of both beats is found in parallel, and the
    // younger beat's is taken only when the older beat has none for the slice.
-   always_comb begin
-@@ -70,8 +65,27 @@
+@@ -70,13 +75,69 @@
        end
        beat_turn[s][0] = older ? ~asks[s][1] : 1'b1;
        beat_turn[s][1] = older ? 1'b1 : ~asks[s][0];
-+    end
-+  end
-+
-+  // Credit rule
-+  // A send takes one credit, and a marked entry, the first add of its
-+  // instruction to the bank, waits for four.
-+  always_comb begin
-+    for (int s = 0; s < SLICES; s++) begin
-+      for (int b = 0; b < 2; b++) begin
-+        marked[s][b]    = |(lowest[s][b] & entry_first[b]);
-+        credit_ok[s][b] = marked[s][b] ? credits[s] >= CREDIT_BITS'(FIRST_ADD_CREDITS)
-+                                       : credits[s] != '0;
-+      end
-+    end
-+  end
-+
-+  // Grant per slice
-+  always_comb begin
-+    for (int s = 0; s < SLICES; s++) begin
++      asks_turn[s]    = asks[s] & beat_turn[s];
        for (int b = 0; b < 2; b++) begin
 -        grant[s][b] = lowest[s][b] & {LANE_SLOTS{beat_turn[s][b] & credit_ok[s]}};
 +        grant[s][b] = lowest[s][b] & {LANE_SLOTS{beat_turn[s][b] & credit_ok[s][b]}};
        end
        send[s] = |grant[s];
      end
-@@ -95,7 +109,7 @@
+   end
+ 
++  // First adds
++  // A beat slot flags every slice when it takes a beat, and keeps the flag
++  // until it sends there, but only a slot that holds adds reads it. In the
++  // beat's first cycle the flags of banks that an earlier beat of the same
++  // instruction reached are dropped (fresh_same). banks_seen collects those banks from the
++  // pending entries of each beat in its first cycle, so that no compare sits
++  // on the late request inputs, and forgets them once a new instruction has
++  // started.
++  always_comb begin
++    for (int s = 0; s < SLICES; s++) begin
++      for (int b = 0; b < 2; b++) begin
++        first_kept[s][b] = first_left[s][b] & ~(fresh_same[b] & banks_seen[s]);
++        first_held[s][b] = first_kept[s][b] & slot_adds[b];
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    fresh_adds <= beat_load & {2{beat_adds}};
++    fresh_same <= beat_load & {2{~new_instruction}};
++    new_start  <= new_instruction;
++    for (int b = 0; b < 2; b++) begin
++      if (beat_load[b]) begin
++        slot_adds[b] <= beat_adds;
++      end
++    end
++    for (int s = 0; s < SLICES; s++) begin
++      if (!rst_q) begin
++        banks_seen[s] <= 1'b0;
++      end else begin
++        banks_seen[s] <= (banks_seen[s] & ~new_start) | |(fresh_adds & asks[s]);
++      end
++    end
++  end
++
++  // Credit rule
++  // A send takes one credit, and the first add of an instruction to the slice
++  // waits for four.
++  always_comb begin
++    for (int s = 0; s < SLICES; s++) begin
++      for (int b = 0; b < 2; b++) begin
++        credit_ok[s][b] = first_held[s][b] ? credits[s] >= CREDIT_BITS'(FIRST_ADD_CREDITS)
++                                           : credits[s] != '0;
++      end
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    for (int s = 0; s < SLICES; s++) begin
++      for (int b = 0; b < 2; b++) begin
++        first_left[s][b] <= beat_load[b] | (first_kept[s][b] & ~(asks_turn[s][b] & credit_ok[s][b]));
++      end
++    end
++  end
++
+   always_comb begin
+     sent = '0;
+     for (int s = 0; s < SLICES; s++) begin
+@@ -95,7 +156,7 @@
        for (int s = 0; s < SLICES; s++) begin
          beat_done[b] = beat_done[b]
                         & ~|(wanted[s][b] & ~lowest[s][b])
@@ -89,59 +144,49 @@ diff -ruN a/rtl/top/atu_arbiter.sv b/rtl/top/atu_arbiter.sv
        end
      end
    end
-@@ -129,6 +143,8 @@
+@@ -129,6 +190,8 @@
  
    for (genvar s = 0; s < SLICES; s++) begin : g_credit_check
      credit_bound : assert property (@(posedge clk) disable iff (!rst_q || !rst_n) credits[s] <= CREDIT_BITS'(WINDOW_DEPTH));
 +    first_add_credits : assert property (@(posedge clk) disable iff (!rst_q || !rst_n)
-+      |(grant[s] & entry_first) |-> credits[s] >= CREDIT_BITS'(FIRST_ADD_CREDITS));
++      |(first_held[s] & asks_turn[s]) & send[s] |-> credits[s] >= CREDIT_BITS'(FIRST_ADD_CREDITS));
    end
  
  endmodule
 diff -ruN a/rtl/top/atu_req_port.sv b/rtl/top/atu_req_port.sv
 --- a/rtl/top/atu_req_port.sv
 +++ b/rtl/top/atu_req_port.sv
-@@ -2,11 +2,12 @@
- // An accepted beat is written whole into a free beat slot and stays there
- // until the arbiter has sent every legal entry, so each lane slot holds up to
- // two entries. The quad tagger reads the stored beat and marks each add with
--// the leaves of its group, on the way to the crossbar. The eight req_ready
--// flops all load one condition, which is that after the coming edge at most
--// one beat is held and the collector still has a free slot for the next beat.
+@@ -5,8 +5,8 @@
+ // the leaves of its group, on the way to the crossbar. The eight req_ready
+ // flops all load one condition, which is that after the coming edge at most
+ // one beat is held and the collector still has a free slot for the next beat.
 -// The port also counts accepted requests by op and reports illegal ops and
 -// mixed ages to the ring.
-+// the leaves of its group, on the way to the crossbar. The first add of an
-+// instruction to each bank is marked at acceptance for the arbiter's credit
-+// rule. The eight req_ready flops all load one condition, which is that after
-+// the coming edge at most one beat is held and the collector still has a free
-+// slot for the next beat. The port also counts accepted requests by op and
-+// reports illegal ops and mixed ages to the ring.
++// The port also counts accepted requests by op, reports illegal ops and mixed
++// ages to the ring, and tells the arbiter when a beat starts an instruction.
  module atu_req_port
    import atu_pkg::*;
  (
-@@ -37,6 +38,7 @@
-   output logic [1:0][LANE_SLOTS-1:0][31:0]         entry_data,
+@@ -38,6 +38,9 @@
    output logic [1:0][LANE_SLOTS-1:0][1:0]          entry_leaf,
    output logic [1:0][LANE_SLOTS-1:0]               entry_last,
-+  output logic [1:0][LANE_SLOTS-1:0]               entry_first,
    output logic [1:0][2:0]                          beat_collector,
++  output logic [1:0]                               beat_load,
++  output logic                                     beat_adds,
++  output logic                                     new_instruction,
  
    // Return collector
-@@ -65,6 +67,13 @@
+   input  logic [2:0]                               collector_tail,
+@@ -65,6 +68,8 @@
    logic                  accept;
    logic                  accepted_legal;
    logic                  age_mismatch;
 +  logic [5:0]            age_ones;
-+
-+  logic                  new_age;
-+  logic [SLICES-1:0]     banks_added;
-+  logic [SLICES-1:0]     add_banks;
 +  logic [5:0]            last_age;
-+  logic [LANE_SLOTS-1:0] first_add;
  
    logic [BEATS-1:0]                 free;
    logic [BEATS-1:0]                 write_slot;
-@@ -99,18 +108,48 @@
+@@ -99,21 +104,35 @@
    assign accept   = |accepted;
  
    // Age check over the accepted slots
@@ -161,87 +206,56 @@ diff -ruN a/rtl/top/atu_req_port.sv b/rtl/top/atu_req_port.sv
        end
 -      age_mismatch = age_mismatch | (some_one & some_zero);
 +      age_mismatch = age_mismatch | (age_ones[bit_index] & some_zero);
-+    end
-+  end
-+
-+  // First adds of an instruction
-+  // add_banks holds one flag per bank for the adds of the current instruction,
-+  // and a beat with a new age clears them. The marks are worked out every
-+  // cycle and kept by the beat slot that takes the beat. A reset clears the
-+  // flags, so the first beat after it is marked whatever its age.
-+  always_comb begin
-+    new_age     = age_ones != last_age;
-+    banks_added = add_banks & {SLICES{~new_age}};
-+    for (int i = 0; i < LANE_SLOTS; i++) begin
-+      first_add[i] = req_valid[i] & is_add[i] & ~banks_added[req_addr[i][4:2]];
-+      if (req_valid[i] & is_add[i]) begin
-+        banks_added[req_addr[i][4:2]] = 1'b1;
-+      end
-+    end
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (!rst_q) begin
-+      add_banks <= '0;
-+    end else if (accept) begin
-+      add_banks <= banks_added;
-+    end
-+  end
-+
+     end
+   end
+ 
++  // New instruction
++  // A beat with another age than the last accepted one starts an instruction,
++  // since every instruction has an age of its own and fills whole beats.
 +  always_ff @(posedge clk) begin
 +    if (accept) begin
 +      last_age <= age_ones;
-     end
-   end
- 
-@@ -158,6 +197,7 @@
-     logic [LANE_SLOTS-1:0][WORD_BITS-1:0] word;
-     logic [LANE_SLOTS-1:0][31:0]          data;
-     logic [LANE_SLOTS-1:0][4:0]           lane;
-+    logic [LANE_SLOTS-1:0]                first;
-     logic [2:0]                           collector_slot;
- 
-     logic [LANE_SLOTS-1:0]                 add;
-@@ -172,6 +212,7 @@
-         word[i]  <= req_addr[i][15:5];
-         data[i]  <= req_data[i];
-         lane[i]  <= req_lane[i];
-+        first[i] <= first_add[i];
-       end
-       collector_slot <= collector_tail;
-     end
-@@ -219,6 +260,7 @@
-     assign entry_word[b]     = word;
-     assign entry_data[b]     = data;
-     assign entry_last[b]     = last;
-+    assign entry_first[b]    = first;
-     assign beat_collector[b] = collector_slot;
-   end
- 
++    end
++  end
++
++  // beat_adds takes the add counter's condition, reset included.
++  assign new_instruction = accept & (age_ones != last_age);
++  assign beat_load       = write_slot & {BEATS{accept}};
++  assign beat_adds       = rst_q & |(accepted & is_add);
++
+   // Beat slot to write
+   always_comb begin
+     for (int b = 0; b < BEATS; b++) begin
 diff -ruN a/rtl/top/atu_top.sv b/rtl/top/atu_top.sv
 --- a/rtl/top/atu_top.sv
 +++ b/rtl/top/atu_top.sv
-@@ -45,6 +45,7 @@
-   logic [1:0][LANE_SLOTS-1:0][31:0]           entry_data;
+@@ -46,6 +46,9 @@
    logic [1:0][LANE_SLOTS-1:0][1:0]            entry_leaf;
    logic [1:0][LANE_SLOTS-1:0]                 entry_last;
-+  logic [1:0][LANE_SLOTS-1:0]                 entry_first;
    logic [1:0][2:0]                            beat_collector;
++  logic [1:0]                                 beat_load;
++  logic                                       beat_adds;
++  logic                                       new_instruction;
    logic                                       credits_full;
  
-@@ -123,6 +124,7 @@
-     .entry_data         (entry_data),
+   // Collector
+@@ -124,6 +127,9 @@
      .entry_leaf         (entry_leaf),
      .entry_last         (entry_last),
-+    .entry_first        (entry_first),
      .beat_collector     (beat_collector),
++    .beat_load          (beat_load),
++    .beat_adds          (beat_adds),
++    .new_instruction    (new_instruction),
      .collector_tail     (collector_tail),
      .collector_room_one (collector_room_one),
-@@ -144,6 +146,7 @@
+     .collector_room_two (collector_room_two),
+@@ -144,6 +150,9 @@
      .pending       (pending),
      .held_next     (held_next),
      .entry_bank    (entry_bank),
-+    .entry_first   (entry_first),
++    .beat_load     (beat_load),
++    .beat_adds     (beat_adds),
++    .new_instruction (new_instruction),
      .grant         (grant),
      .sent          (sent),
      .beat_done     (beat_done),

@@ -6,6 +6,7 @@
 # reruns the stages.
 
 ECO_SCRIPTS := flow/eco/cone.py flow/eco/eco.tcl scripts/liberty_cells.py scripts/scan_bench.py
+TOP_ECO_SCRIPTS := $(ECO_SCRIPTS) flow/eco/credit_top.py
 
 SLICE_ECO         := build/atu_slice_eco
 SLICE_ECO_SYNTH   := $(SLICE_ECO)/synth
@@ -116,11 +117,14 @@ $(TOP_ECO_SYNTH)/atu_top.v: $(TOP_ECO)/synth.sha256
 
 # The slices' scan inputs are driven by the chains in the layout and tied low in the RTL
 $(TOP_ECO)/plan.sha256: STAMP_BASE = $(TOP_RESULTS)/6_final.v
-$(TOP_ECO)/plan.sha256: $(TOP_ECO_SYNTH)/atu_top.v $(SLICE_ECO)/atu_slice.lef $(ECO_SCRIPTS) FORCE
+$(TOP_ECO)/plan.sha256: $(TOP_ECO_SYNTH)/atu_top.v $(SLICE_ECO)/atu_slice.lef $(TOP_ECO_SCRIPTS) FORCE
 	$(eco-stamp)
 
+# The credit rule reaches every grant, and copied cones would take in the crossbar's select
+# logic, so the top's plan is the gate-level patch that credit_top.py writes, proved like
+# cone.py's.
 $(TOP_ECO)/plan.tcl: $(TOP_ECO)/plan.sha256
-	$(PYTHON) flow/eco/cone.py --base $(TOP_RESULTS)/6_final.v --new $(TOP_ECO_SYNTH)/atu_top.v \
+	$(PYTHON) flow/eco/credit_top.py --base $(TOP_RESULTS)/6_final.v --new $(TOP_ECO_SYNTH)/atu_top.v \
 	  $(ECO_LIBS) --lib $(SLICE_ECO)/atu_slice_slow.lib $(ECO_PLAN_OPTIONS) --skip 'u_slice[0-9]+/scan_in.*' \
 	  --plan $@ --summary $(TOP_ECO)/plan.json > $(TOP_ECO)/plan.log 2>&1 || { tail -n 5 $(TOP_ECO)/plan.log; exit 1; }
 	tail -n 1 $(TOP_ECO)/plan.log
@@ -132,7 +136,7 @@ TOP_ECO_LAYOUT_VARIABLES = $(TOP_LAYOUT_VARIABLES) SYNTH_NETLIST_FILES=$(abspath
 $(TOP_ECO)/layout.sha256: STAMP_BASE = $(TOP_BUILD)/6_final.def $(TOP_RESULTS)/6_final.spef \
 	$(SLICE_ECO)/6_final.gds $(addprefix $(SLICE_ECO)/atu_slice_,slow.lib typical.lib fast.lib)
 $(TOP_ECO)/layout.sha256: $(TOP_ECO)/plan.tcl $(SLICE_ECO)/6_final.def $(SLICE_ECO)/atu_slice.lef $(TOP_CONFIG) \
-	$(TOP_FLOW)/final_report.tcl $(ECO_SCRIPTS) FORCE
+	$(TOP_FLOW)/final_report.tcl $(TOP_ECO_SCRIPTS) FORCE
 	$(eco-stamp)
 
 $(TOP_ECO)/6_final.def: $(TOP_ECO)/layout.sha256

@@ -186,8 +186,10 @@ foreach name [dict keys $touched] {
 }
 note "[llength $added] cells added ([llength $flops] flops), $removed removed, $dropped nets dropped"
 
-# First places: the middle of what each new cell connects to, a few rounds so that chains
-# of new cells settle between their ends
+# First places: the middle of the drivers of each new cell's inputs and the readers of its
+# outputs, a few rounds so that chains of new cells settle between their ends. The other
+# readers of an input net do not count, since a net such as the port's accept reaches far
+# across the spine and would pull the cell away from its source.
 proc centre {inst placed} {
   set xs {}
   set ys {}
@@ -196,8 +198,12 @@ proc centre {inst placed} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
+    set reading [$iterm isInputSignal]
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
+      if {$reading ? ![$other isOutputSignal] : ![$other isInputSignal]} {
+        continue
+      }
       if {$neighbour ne $inst && [dict exists $placed [$neighbour getName]]} {
         lassign [$other getAvgXY] ok x y
         if {$ok} {
@@ -207,6 +213,9 @@ proc centre {inst placed} {
       }
     }
     foreach bterm [$net getBTerms] {
+      if {([$bterm getIoType] eq "INPUT") != $reading} {
+        continue
+      }
       set box [$bterm getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -306,7 +315,13 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# The nearest flop of the same clock whose scan output feeds another flop's scan input
+# The nearest flop of the same clock whose scan input is driven, so that it stands in a
+# chain. A new flop goes in ahead of it, which keeps the new flop's output wire short. Each
+# new flop already on a leaf counts as 25 um more, because six flops on one leaf delayed
+# it by 19 ps and broke hold at its other flops.
+set leaf_load {}
+set leaf_penalty [ord::microns_to_dbu 25]
+
 proc chain_neighbour {inst clock} {
   set best {}
   foreach entry $::scan_flops {
@@ -314,18 +329,24 @@ proc chain_neighbour {inst clock} {
     if {$root ne $clock} {
       continue
     }
-    set next {}
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        set next $iterm
-      }
-    }
-    if {$next eq {}} {
+    set chain [[$flop findITerm SI] getNet]
+    if {$chain eq "NULL"} {
       continue
     }
-    set gap [distance $inst $flop]
-    if {$best eq {} || $gap < [lindex $best 0]} {
-      set best [list $gap $flop $next]
+    set driven [expr {[llength [$chain getBTerms]] > 0}]
+    foreach iterm [$chain getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      continue
+    }
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    set added [expr {[dict exists $::leaf_load $leaf] ? [dict get $::leaf_load $leaf] : 0}]
+    set cost [expr {[distance $inst $flop] + $added * $::leaf_penalty}]
+    if {$best eq {} || $cost < [lindex $best 0]} {
+      set best [list $cost $flop [distance $inst $flop]]
     }
   }
   return $best
@@ -337,21 +358,23 @@ foreach entry $flops {
   if {$best eq {}} {
     utl::error FLW 966 "no flop on $clock beside [$inst getName]"
   }
-  lassign $best gap neighbour next
+  lassign $best cost neighbour gap
+  dict incr leaf_load [[[$neighbour findITerm CLK] getNet] getName]
   foreach pin {CLK SE} {
     set net [[$neighbour findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net
     dict set touched [$net getName] 1
   }
-  set chain [[$neighbour findITerm QN] getNet]
+  set scan_input [$neighbour findITerm SI]
+  set chain [$scan_input getNet]
   [$inst findITerm SI] connect $chain
-  $next disconnect
+  $scan_input disconnect
   set output [[$inst findITerm QN] getNet]
-  $next connect $output
+  $scan_input connect $output
   foreach net [list $chain $output] {
     dict set touched [$net getName] 1
   }
-  note "flop [$inst getName] on clock leaf [[[$inst findITerm CLK] getNet] getName], scan chain after [$neighbour getName], [format %.1f [ord::dbu_to_microns $gap]] um away"
+  note "flop [$inst getName] on clock leaf [[[$inst findITerm CLK] getNet] getName], scan chain ahead of [$neighbour getName], [format %.1f [ord::dbu_to_microns $gap]] um away"
 }
 
 # Nets of moved pins lose their wires, and the router takes them again

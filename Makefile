@@ -93,6 +93,10 @@ OWN_CHECKS_ECO = check-scan-slice check-scan-top check-clock-slice check-clock-t
 
 SIGNOFF_CONFIGS = atu_slice atu_top atu_slice_eco atu_top_eco
 
+# Configurations with nothing open, which the release run also passes through the release
+# bars (make signoff SIGNOFF_FLAGS=--record RELEASE_CONFIGS="atu_slice atu_slice_eco")
+RELEASE_CONFIGS ?=
+
 .PHONY: signoff own-checks own-checks-eco
 
 SIGNOFF_CORES ?= 12
@@ -102,7 +106,9 @@ signoff: final-slice views-slice final-top
 	status=0; \
 	$(MAKE) --no-print-directory -k eco > build/eco.log 2>&1 || { status=1; tail -n 5 build/eco.log; }; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-$$config.log 2>&1 || status=1; \
+	  release=; case " $(RELEASE_CONFIGS) " in *" $$config "*) release=--release;; esac; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $$release \
+	    > build/signoff-$$config.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff-$$config.log; \
 	done; \
 	for checks in own-checks own-checks-eco; do \

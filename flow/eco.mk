@@ -72,7 +72,7 @@ $(SLICE_ECO)/plan.tcl: $(SLICE_ECO)/plan.sha256
 SLICE_ECO_LAYOUT_VARIABLES = $(SLICE_LAYOUT_VARIABLES) SYNTH_NETLIST_FILES=$(abspath $(SLICE_ECO_SYNTH)/atu_slice.v)
 
 $(SLICE_ECO)/layout.sha256: STAMP_BASE = $(SLICE_BUILD)/6_final.def $(SLICE_RESULTS)/6_final.spef
-$(SLICE_ECO)/layout.sha256: $(SLICE_ECO)/plan.tcl $(SLICE_CONFIG) $(ECO_SCRIPTS) FORCE
+$(SLICE_ECO)/layout.sha256: $(SLICE_ECO)/plan.tcl $(SLICE_CONFIG) $(ECO_SCRIPTS) flow/eco.mk FORCE
 	$(eco-stamp)
 
 $(SLICE_ECO)/6_final.def: $(SLICE_ECO)/layout.sha256
@@ -131,11 +131,11 @@ $(TOP_ECO)/plan.tcl: $(TOP_ECO)/plan.sha256
 
 # The top's layout reads the ECO slice's views, and its GDS merges the ECO slice's layout
 TOP_ECO_LAYOUT_VARIABLES = $(TOP_LAYOUT_VARIABLES) SYNTH_NETLIST_FILES=$(abspath $(TOP_ECO_SYNTH)/atu_top.v) \
-	TOP_VIEWS=$(abspath $(TOP_ECO_VIEWS))
+	TOP_VIEWS=$(abspath $(TOP_ECO_VIEWS)) ECO_MIN_Y=15
 
 $(TOP_ECO)/layout.sha256: STAMP_BASE = $(TOP_BUILD)/6_final.def $(TOP_RESULTS)/6_final.spef \
 	$(SLICE_ECO)/6_final.gds $(addprefix $(SLICE_ECO)/atu_slice_,slow.lib typical.lib fast.lib)
-$(TOP_ECO)/layout.sha256: $(TOP_ECO)/plan.tcl $(SLICE_ECO)/6_final.def $(SLICE_ECO)/atu_slice.lef $(TOP_CONFIG) \
+$(TOP_ECO)/layout.sha256: $(TOP_ECO)/plan.tcl $(SLICE_ECO)/6_final.def $(SLICE_ECO)/atu_slice.lef $(TOP_CONFIG) flow/eco.mk \
 	$(TOP_FLOW)/final_report.tcl $(TOP_ECO_SCRIPTS) FORCE
 	$(eco-stamp)
 

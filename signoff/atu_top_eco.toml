@@ -154,7 +154,7 @@ sources.VSS = [
 [frozen]
 start = "build/atu_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_arbiter.first_left*", "u_arbiter.slot_adds*", "u_arbiter.fresh_adds*", "u_arbiter.new_start*", "u_arbiter.banks_seen*", "u_req_port.last_age*"]
+except = ["u_arbiter.first_left*", "u_arbiter.slot_adds*", "u_arbiter.fresh_adds*", "u_arbiter.fresh_same*", "u_arbiter.new_start*", "u_arbiter.banks_seen*", "u_req_port.last_age*"]
 reason = "a functional ECO changes the netlist and places only its new cells; the ports, their pins, the outline and the clock tree stay as the base has them. The credit patch's new flops (the first-add flags and add flags of both beat slots, the fresh-beat flags, the instruction start, the banks seen by the instruction and the last age) join existing clock leaves and scan chains, so the clock tree gains them as sinks"
 
 [[goal]]

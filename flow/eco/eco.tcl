@@ -245,6 +245,19 @@ foreach inst $added {
   }
 }
 
+# New cells stay above ECO_MIN_Y (um), where set. Along the top's south edge the pin field
+# and its port buffers fill the routing, and new cells there made the router detour port
+# nets of the base, which then broke the slew limit.
+if {[info exists ::env(ECO_MIN_Y)]} {
+  set floor [ord::microns_to_dbu $::env(ECO_MIN_Y)]
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    if {$y < $floor} {
+      $inst setLocation $x $floor
+    }
+  }
+}
+
 # Legalize the new cells alone
 proc legalize {} {
   set locked {}
@@ -316,11 +329,12 @@ proc distance {a b} {
 }
 
 # The nearest flop of the same clock whose scan input is driven, so that it stands in a
-# chain. A new flop goes in ahead of it, which keeps the new flop's output wire short. Each
-# new flop already on a leaf counts as 25 um more, because six flops on one leaf delayed
-# it by 19 ps and broke hold at its other flops.
+# chain. A new flop goes in ahead of it, which keeps the new flop's output wire short. A
+# leaf that has taken three new flops counts 10 um farther for each one more, because six
+# flops on one leaf delayed it by 19 ps and broke hold at its other flops, while a wider
+# spread gave long clock and scan wires.
 set leaf_load {}
-set leaf_penalty [ord::microns_to_dbu 25]
+set leaf_penalty [ord::microns_to_dbu 10]
 
 proc chain_neighbour {inst clock} {
   set best {}
@@ -344,7 +358,7 @@ proc chain_neighbour {inst clock} {
     }
     set leaf [[[$flop findITerm CLK] getNet] getName]
     set added [expr {[dict exists $::leaf_load $leaf] ? [dict get $::leaf_load $leaf] : 0}]
-    set cost [expr {[distance $inst $flop] + $added * $::leaf_penalty}]
+    set cost [expr {[distance $inst $flop] + max(0, $added - 2) * $::leaf_penalty}]
     if {$best eq {} || $cost < [lindex $best 0]} {
       set best [list $cost $flop [distance $inst $flop]]
     }

@@ -93,11 +93,12 @@ OWN_CHECKS_ECO = check-scan-slice check-scan-top check-clock-slice check-clock-t
 
 SIGNOFF_CONFIGS = atu_slice atu_top atu_slice_eco atu_top_eco
 
-# Configurations with nothing open, which the release run also passes through the release
-# bars (make signoff SIGNOFF_FLAGS=--record RELEASE_CONFIGS="atu_slice atu_slice_eco")
-RELEASE_CONFIGS ?=
+# Configurations with nothing open, which a release also passes through the release bars.
+# Those compare the figures with runs/signoff.csv, so they run after make signoff has
+# recorded them (SIGNOFF_FLAGS=--record), never in the same run.
+RELEASE_CONFIGS ?= atu_slice atu_slice_eco
 
-.PHONY: signoff own-checks own-checks-eco
+.PHONY: signoff release-signoff own-checks own-checks-eco
 
 SIGNOFF_CORES ?= 12
 
@@ -106,14 +107,21 @@ signoff: final-slice views-slice final-top
 	status=0; \
 	$(MAKE) --no-print-directory -k eco > build/eco.log 2>&1 || { status=1; tail -n 5 build/eco.log; }; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  release=; case " $(RELEASE_CONFIGS) " in *" $$config "*) release=--release;; esac; \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) $$release \
-	    > build/signoff-$$config.log 2>&1 || status=1; \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-$$config.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff-$$config.log; \
 	done; \
 	for checks in own-checks own-checks-eco; do \
 	  $(MAKE) --no-print-directory -k $$checks > build/$$checks.log 2>&1 || status=1; \
 	  grep -E '^(atu_|SCAN |RESET X |make: \*\*\*)' build/$$checks.log; \
+	done; \
+	test $$status -eq 0
+
+release-signoff:
+	status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --release --out build/signoff-release/$$config \
+	    > build/signoff-release-$$config.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff-release-$$config.log; \
 	done; \
 	test $$status -eq 0
 

@@ -350,6 +350,98 @@ A dash means the stage did not measure it.
      - 69,809
      - \-
 
+   * - eco_top_2
+     - atu_top
+     - layouts 1 to 16 from uncommitted states of e7a1a16 and eb28171, 17 at eb28171,
+       18 at 1e1b358
+     - credit ECO on the routed base, 18 layouts to GDS (own timing session, see record)
+     - +7.6
+     - \-
+     - -4.0
+     - \-
+     - 0
+     - 6,059
+   * - top_eco_try_1
+     - atu_top_eco
+     - eb28171
+     - sign-off trial without bench and DRC, FAIL (frozen, electrical, clocks)
+     - +28.1
+     - 0
+     - +7.7
+     - \-
+     - \-
+     - 6,059
+   * - top_eco_try_2
+     - atu_top_eco
+     - 1e1b358
+     - sign-off trial of frozen, slack, electrical and clocks, pass
+     - +29.1
+     - 0
+     - +4.4
+     - \-
+     - \-
+     - 6,059
+   * - handoff_2
+     - both
+     - 1e1b358
+     - hand-off views of both revisions and their read-back, pass
+     - +14.0 (ECO top, read-back)
+     - \-
+     - +7.6
+     - \-
+     - \-
+     - \-
+   * - release_try_1
+     - all four
+     - a6bc7f5
+     - make signoff with the release bars, refused for both slices, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - release_1
+     - atu_slice
+     - 84b64e0
+     - sign-off, SIGNOFF PASS
+     - +31.1
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,931
+   * - release_1
+     - atu_top
+     - 84b64e0
+     - sign-off, SIGNOFF OPEN (IR drop)
+     - +116.2
+     - 0
+     - +8.5
+     - \-
+     - 0
+     - 6,016
+   * - release_1
+     - atu_slice_eco
+     - 84b64e0
+     - sign-off, SIGNOFF PASS
+     - +23.6
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,933
+   * - release_1
+     - atu_top_eco
+     - 84b64e0
+     - sign-off, SIGNOFF OPEN (IR drop)
+     - +29.1
+     - 0
+     - +4.4
+     - \-
+     - 0
+     - 6,059
+
 Records
 -------
 
@@ -371,3 +463,6 @@ Records
    clean_signoff_1
    eco_slice_1
    eco_top_1
+   eco_top_2
+   handoff_2
+   release_1

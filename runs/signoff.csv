@@ -24,13 +24,13 @@ atu_slice_eco,core_area_um2,10353.2
 atu_slice_eco,die_area_um2,10609
 atu_slice_eco,excepted_endpoints,0
 atu_slice_eco,exceptions,2
-atu_slice_eco,hold_slack_ns,0.017577
+atu_slice_eco,hold_slack_ns,0.017576
 atu_slice_eco,period_ns,1.176
-atu_slice_eco,power_mw,19.356
-atu_slice_eco,setup_slack_ns,0.031105
+atu_slice_eco,power_mw,19.3561
+atu_slice_eco,setup_slack_ns,0.023553
 atu_slice_eco,synth_cells,18373
 atu_slice_eco,timed_endpoints,16038
-atu_slice_eco,wire_length_um,134938
+atu_slice_eco,wire_length_um,134941
 atu_top,bench_chain_cycles_per_group,3
 atu_top,bench_lane_ops_per_cycle,8
 atu_top,bench_load_latency_cycles,6
@@ -47,3 +47,21 @@ atu_top,setup_slack_ns,0.116237
 atu_top,synth_cells,24729
 atu_top,timed_endpoints,19934
 atu_top,wire_length_um,504539
+atu_top_eco,bench_chain_cycles_per_group,3
+atu_top_eco,bench_credit_first_quad_cycles,180
+atu_top_eco,bench_credit_later_quad_cycles,177
+atu_top_eco,bench_lane_ops_per_cycle,8
+atu_top_eco,bench_load_latency_cycles,6
+atu_top_eco,cell_area_um2,6058.79
+atu_top_eco,core_area_um2,124065
+atu_top_eco,die_area_um2,124894
+atu_top_eco,excepted_endpoints,404
+atu_top_eco,exceptions,6
+atu_top_eco,hold_slack_ns,0.004439
+atu_top_eco,max_delays_ns,1.176
+atu_top_eco,period_ns,1.176
+atu_top_eco,power_mw,166.854
+atu_top_eco,setup_slack_ns,0.029112
+atu_top_eco,synth_cells,24836
+atu_top_eco,timed_endpoints,20082
+atu_top_eco,wire_length_um,511067

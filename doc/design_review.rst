@@ -121,13 +121,16 @@ again on commit de9c64c with ``eco/credit.patch`` applied. All passed in both.
        missed two instructions of a warp with one age and an age that wrapped
        64 instructions later, and cost 48 flops with their comparators.
      - medium
-     - The first add of an instruction to each bank is marked at acceptance,
-       with one flag per bank that a beat with a new age clears.
-     - Partly. The twelve tests pass on the RTL with ``eco/credit.patch``
-       (Verilator only), but no test checks which adds are marked, and the
-       ECO has no netlist whose cells could be counted against 300. The
-       Murphi ``messages_*_eco`` runs model the flags.
-     - partly covered, passed
+     - A new instruction is told at acceptance, by an age that differs from
+       the last accepted beat's, and one flag per bank collects the banks of
+       its earlier beats. Each beat slot keeps a flag per slice until it
+       sends there (ATU top micro-architecture, section Credits).
+     - ``credit_marks`` in the ECO bench (a first add, the same age 64
+       instructions later, and the next instruction each wait for four
+       credits), ``credit_stall``, and the cell count of the routed ECO top
+       (266 added, run record eco_top_2).
+     - passed in the ECO bench; the mark falls on a beat's first request to
+       a bank, which can be a load or store in a beat with mixed ops
    * - R10
      - The 614 um from the northeast pin to slices 0 and 4 takes about 314 ps
        with RVT buffers, over the trunk's 300 ps (259 ps with LVT, 226 ps

@@ -217,7 +217,7 @@ gate, so the SRAM clocks run during shift and memory contents are lost. Both
 resets must be held high during shift. A bit reaches ``scan_out[k]`` after as
 many ``scan_in[k]`` edges as chain k has flops:
 
-.. list-table:: Chain lengths (check-scan-top on the layout of run top_signoff_1)
+.. list-table:: Chain lengths (check-scan-top in run release_1)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -227,6 +227,10 @@ many ``scan_in[k]`` edges as chain k has flops:
    * - 0 to 7, each
      - 3,954
      - 550 of the top's flops and the slice's four chains of 851
+   * - 4, ECO revision
+     - 3,991
+     - as in the base, with the credit change's 37 flops, so its output is
+       inverted against the base's
    * - 8
      - 150
      - the ring flops
@@ -263,9 +267,11 @@ as it stands:
      - 0.478% (3.35 mV), run slice_signoff_3
    * - ``atu_top``
      - 1.5%
-     - 2.09% on VDD (14.7 mV) and 1.89% on VSS, run top_grid_11, open
+     - 2.09% on VDD (14.7 mV) and 1.89% on VSS, run top_grid_11 and again in
+       run release_1, open (ECO revision: 2.09% and 1.90%)
 
-Sign-off put the block at 166.6 mW on its bench workload (run top_signoff_1),
+Sign-off put the block at 166.6 mW on its bench workload (run top_signoff_1, and
+again in run release_1; the ECO revision 166.9 mW),
 of which 154.8 mW are the eight slices at 19.35 mW each (run slice_signoff_3).
 In a slice, 12.5 mW go to the eight register files, which are each budgeted at
 1.2 mW on top of their Liberty power. The macros' clocks are gated by their
@@ -320,17 +326,19 @@ revision carries two changes, each described in the ATU interface document
        gives +0). No other result changes.
    * - credit path
      - top, arbiter
-     - The first add of an instruction waits for four credits at its bank.
-       Results are unchanged, and only the timing of ``req_ready`` and of
-       returns behind waiting adds moves.
+     - The first request of an instruction's add-carrying beat to a bank
+       (its first add, when the slots of a beat share one op) waits for four
+       credits. Results are unchanged, and only the timing of ``req_ready``
+       and of returns behind waiting adds moves.
 
 Both revisions keep the contract and the bounds above, so the chip needs the
-same integration for either. Their views differ in timing and layout, and
-the figures in these notes are those of the base revision. The ECO slice
-passes its whole sign-off (run slice_eco_signoff_1). The credit change has no
-routed top yet, because its change to the top's netlist is far larger than
-an ECO may make (run record eco_top_1), so the ECO revision cannot be handed
-off as a whole.
+same integration for either: the same ports, pins, outline, clock entry, grid
+and bump map. Their views differ in timing and layout, and the figures in
+these notes are those of the base revision unless a table names the ECO. The
+ECO top adds 266 cells to the base's routed layout and moves none (run record
+eco_top_2). Its 37 new flops sit on existing clock leaves and in the top's
+chains, so chains 0 to 7 are longer in the ECO revision (see Scan). The ECO
+slice adds 36 cells and no flop, so its chains are the base's.
 
 Estimates
 =========
@@ -421,6 +429,45 @@ read-back leaves the 3,289 top registers behind clock gates and the slice's
 register files untimed. The top's ``shift`` rows therefore cover only its
 free registers, and sign-off's figures, which time every register, are the
 ones to go by. Run handoff_1 has the typical corner too.
+
+.. list-table:: Worst slack of the ECO revision, read-back (run handoff_2) and sign-off (run release_1), in ps
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - Level, mode
+     - Corner
+     - Setup, read-back
+     - Setup, sign-off
+     - Hold, read-back
+     - Hold, sign-off
+   * - slice, ``func``
+     - SS
+     - +14.4
+     - +23.6
+     - +48.3
+     - +48.0
+   * - slice, ``func``
+     - FF
+     - +343.2
+     - +345.5
+     - +17.9
+     - +17.6
+   * - top, ``func``
+     - SS
+     - +14.0
+     - +29.1
+     - +24.8
+     - +25.3
+   * - top, ``func``
+     - FF
+     - +311.3
+     - +314.9
+     - +7.6
+     - +4.4
+
+The ECO top's worst setup lies on its request inputs, which the credit change's
+new-instruction flags read (run record eco_top_2), and its worst hold at FF is
+4.1 ps below the base's in sign-off.
 
 The views were built again on the top's layout of commit a384ce2 (run
 clean_signoff_1), whose M9 grid differs from the one above. The read-back

@@ -5,7 +5,8 @@ We ran ``make signoff SIGNOFF_FLAGS=--record`` once in a fresh clone of commit 8
 ``build/`` linked to an empty folder. It rebuilt both levels of the base from the RTL to
 GDS, made both ECO stages on those routed databases, signed off the four configurations,
 and ran the own checks on both revisions. The make call exited 0 after 6,898 s. Every
-layout came out byte for byte as the one in the working tree: the base slice and top as in run
+layout's DEF came out byte for byte as the one in the working tree (the GDS files carry
+their date): the base slice and top as in run
 clean_signoff_1, and the ECO slice and top as layout 18 of run record eco_top_2.
 
 .. list-table:: Parts and verdicts

@@ -53,6 +53,7 @@ export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export TAPCELL_TCL          = $(TOP_FLOW)/tapcell.tcl
 export IO_CONSTRAINTS       = $(TOP_FLOW)/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pin_tracks.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M7
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl

@@ -20,7 +20,32 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 comes in VSS and VDD pairs, one pair over the middle of every slice, since the
+# sign-off analysis draws a slice's current at the middle of each of its M6 supply pins.
+# The pair pitch is a twelfth of the column pitch, so every column meets the same pattern
+# at about the density of single straps every 5.4 um.
+source [file join [file dirname [info script]] outline.tcl]
+set slices [top_slices $block]
+set column_west [lindex [[lindex $slices 0] getLocation] 0]
+set column_pitch [expr {[lindex [[lindex $slices 1] getLocation] 0] - $column_west}]
+set pin_west 1e12
+set pin_east -1e12
+foreach term [[[lindex $slices 0] getMaster] getMTerms] {
+  if {[$term getSigType] ne "POWER"} continue
+  foreach pin [$term getMPins] {
+    foreach box [$pin getGeometry] {
+      set pin_west [expr {min($pin_west, [$box xMin])}]
+      set pin_east [expr {max($pin_east, [$box xMax])}]
+    }
+  }
+}
+set middle [ord::dbu_to_microns [expr {$column_west + ($pin_west + $pin_east) / 2}]]
+set m7_width 0.544
+set m7_gap 0.096
+set m7_pitch [expr {[ord::dbu_to_microns $column_pitch] / 12.0}]
+set first_strap [expr {$middle - ($m7_width + $m7_gap) / 2 - $core_west}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch \
+  -starts_with GROUND -offset [expr {fmod($first_strap, $m7_pitch)}]
 # M8 carries the supply sideways from the bump columns, 54 um each way, and sets most of
 # the drop, so its straps are as wide as the layer allows (2 um) and 1 um apart.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0

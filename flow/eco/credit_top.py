@@ -32,30 +32,31 @@ CREDIT_BITS = 5
 AGE_BITS = 6
 OP_ADD = 2
 
-# Cells of the patch, with their input pins in order and their output pin
+# Cells of the patch, with their input pins in order and their output pin. The patch sits
+# on the grant path, the latest logic of the top, so its gates are SLVT.
 CELLS = {
-    "INV": ("INVx2_ASAP7_75t_R", ["A"], "Y"),
-    "AND2": ("AND2x2_ASAP7_75t_R", ["A", "B"], "Y"),
-    "AND2_4": ("AND2x4_ASAP7_75t_R", ["A", "B"], "Y"),
-    "AND3": ("AND3x1_ASAP7_75t_R", ["A", "B", "C"], "Y"),
-    "NAND2": ("NAND2x2_ASAP7_75t_R", ["A", "B"], "Y"),
-    "NOR2": ("NOR2x1_ASAP7_75t_R", ["A", "B"], "Y"),
-    "NOR2_2": ("NOR2x2_ASAP7_75t_R", ["A", "B"], "Y"),
-    "NOR3_2": ("NOR3x2_ASAP7_75t_R", ["A", "B", "C"], "Y"),
-    "OR2": ("OR2x2_ASAP7_75t_R", ["A", "B"], "Y"),
-    "OR3": ("OR3x1_ASAP7_75t_R", ["A", "B", "C"], "Y"),
-    "OR4": ("OR4x1_ASAP7_75t_R", ["A", "B", "C", "D"], "Y"),
-    "OR2_4": ("OR2x4_ASAP7_75t_R", ["A", "B"], "Y"),
-    "OR4_2": ("OR4x2_ASAP7_75t_R", ["A", "B", "C", "D"], "Y"),
-    "XNOR2": ("XNOR2x1_ASAP7_75t_R", ["A", "B"], "Y"),
-    "XNOR2_2": ("XNOR2x2_ASAP7_75t_R", ["A", "B"], "Y"),
-    "AO22": ("AO22x1_ASAP7_75t_R", ["A1", "A2", "B1", "B2"], "Y"),
-    "AO22_2": ("AO22x2_ASAP7_75t_R", ["A1", "A2", "B1", "B2"], "Y"),
-    "AOI22": ("AOI22x1_ASAP7_75t_R", ["A1", "A2", "B1", "B2"], "Y"),
-    "AO21": ("AO21x1_ASAP7_75t_R", ["A1", "A2", "B"], "Y"),
-    "AOI21": ("AOI21x1_ASAP7_75t_R", ["A1", "A2", "B"], "Y"),
-    "AOI211": ("AOI211x1_ASAP7_75t_R", ["A1", "A2", "B", "C"], "Y"),
-    "OA21": ("OA21x2_ASAP7_75t_R", ["A1", "A2", "B"], "Y"),
+    "INV": ("INVx2_ASAP7_75t_SL", ["A"], "Y"),
+    "AND2": ("AND2x2_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "AND2_4": ("AND2x4_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "AND3": ("AND3x1_ASAP7_75t_SL", ["A", "B", "C"], "Y"),
+    "NAND2": ("NAND2x2_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "NOR2": ("NOR2x1_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "NOR2_2": ("NOR2x2_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "NOR3_2": ("NOR3x2_ASAP7_75t_SL", ["A", "B", "C"], "Y"),
+    "OR2": ("OR2x2_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "OR3": ("OR3x1_ASAP7_75t_SL", ["A", "B", "C"], "Y"),
+    "OR4": ("OR4x1_ASAP7_75t_SL", ["A", "B", "C", "D"], "Y"),
+    "OR2_4": ("OR2x4_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "OR4_2": ("OR4x2_ASAP7_75t_SL", ["A", "B", "C", "D"], "Y"),
+    "XNOR2": ("XNOR2x1_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "XNOR2_2": ("XNOR2x2_ASAP7_75t_SL", ["A", "B"], "Y"),
+    "AO22": ("AO22x1_ASAP7_75t_SL", ["A1", "A2", "B1", "B2"], "Y"),
+    "AO22_2": ("AO22x2_ASAP7_75t_SL", ["A1", "A2", "B1", "B2"], "Y"),
+    "AOI22": ("AOI22x1_ASAP7_75t_SL", ["A1", "A2", "B1", "B2"], "Y"),
+    "AO21": ("AO21x2_ASAP7_75t_SL", ["A1", "A2", "B"], "Y"),
+    "AOI21": ("AOI21x1_ASAP7_75t_SL", ["A1", "A2", "B"], "Y"),
+    "AOI211": ("AOI211x1_ASAP7_75t_SL", ["A1", "A2", "B", "C"], "Y"),
+    "OA21": ("OA21x2_ASAP7_75t_SL", ["A1", "A2", "B"], "Y"),
 }
 
 

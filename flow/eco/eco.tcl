@@ -193,6 +193,9 @@ note "[llength $added] cells added ([llength $flops] flops), $removed removed, $
 proc centre {inst placed} {
   set xs {}
   set ys {}
+  set base_xs {}
+  set base_ys {}
+  set feeds_base 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -209,6 +212,13 @@ proc centre {inst placed} {
         if {$ok} {
           lappend xs $x
           lappend ys $y
+          if {[dict exists $::origin [$neighbour getName]]} {
+            lappend base_xs $x
+            lappend base_ys $y
+            if {!$reading} {
+              set feeds_base 1
+            }
+          }
         }
       }
     }
@@ -223,6 +233,13 @@ proc centre {inst placed} {
   }
   if {[llength $xs] == 0} {
     return {}
+  }
+
+  # A new cell that drives base cells sits on a path of the base, which was timed without
+  # it, so it goes between that path's cells and not toward the patch's own logic.
+  if {$feeds_base} {
+    set xs $base_xs
+    set ys $base_ys
   }
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]

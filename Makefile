@@ -13,6 +13,7 @@ include flow/handoff.mk
 include flow/pictures.mk
 include flow/eco_src.mk
 include flow/eco.mk
+include flow/proofs.mk
 include tools/unit_bench.mk
 include tools/bench.mk
 include tools/equiv.mk
@@ -86,7 +87,7 @@ OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-top \
 	check-scan-slice check-scan-slice-fails check-scan-top \
 	check-clock-slice check-clock-slice-fails check-clock-top \
 	check-vt-slice check-vt-slice-fails check-vt-top \
-	check-reset-x check-reset-x-fails check-flat-timing check-flat-timing-fails
+	check-reset-x check-reset-x-fails check-flat-timing check-flat-timing-fails check-proofs
 
 OWN_CHECKS_ECO = check-scan-slice check-scan-top check-clock-slice check-clock-top \
 	check-vt-slice check-vt-top check-flat-timing

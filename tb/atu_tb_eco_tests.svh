@@ -93,46 +93,59 @@
 
   int credit_mark = 1000;
 
-  // Two instructions of 32 lanes on bank 0. The first alternates stores and
+  // Two instructions of 32 lanes on one bank. The first alternates stores and
   // loads of word W, so each load waits for the store before it to land and
   // the window fills with requests that leave about one every five cycles.
-  // The second goes on with W on lanes 1 to 23, has an add to V (an earlier
-  // add of the instruction to the bank) or a store to V on lane 0, and holds
-  // the probe, a quad of four adds to X or one add to Y, alone in its last
-  // beat. A load of X follows as the
-  // next instruction, and holds the port with the probe's beat, so a third
-  // instruction on bank 1 is taken only once the probe's adds have gone to
-  // the slice. The cycles run from the acceptance of the first beat to that
-  // of the third instruction.
-  task automatic credit_probe(bit earlier_add, bit whole_quad, output int cycles);
+  // The second goes on with W on the lanes below the probe, has an add to V
+  // (an earlier add of the instruction to the bank) or a store to V on lane
+  // 0, and holds the probe, a quad of four adds to X or one add to Y, alone in
+  // its last beat. A load of X follows as the next instruction, and holds the
+  // port with the probe's beat, so a third instruction on the next bank is
+  // taken only once the probe's adds have gone to the slice. The cycles run
+  // from the acceptance of the first beat to that of the third instruction.
+  // The probe sits in the fourth beat of its instruction, or in the third with
+  // a short second instruction, which puts it in the other beat slot of the
+  // port.
+  task automatic credit_probe(bit earlier_add, bit whole_quad, output int cycles,
+                              input int bank = 0, input bit early_beat = 1'b0);
     int first_beat;
     int mark_first;
     int mark_after;
+    int probe_lane;
+    int word_v;
+    int word_w;
+    int word_x;
+    int word_y;
 
     mark_first = credit_mark;
     mark_after = credit_mark + 1;
     credit_mark += 2;
+    probe_lane = early_beat ? 16 : 24;
+    word_v = CREDIT_V + bank;
+    word_w = CREDIT_W + bank;
+    word_x = CREDIT_X + bank;
+    word_y = CREDIT_Y + bank;
 
     for (int lane = 0; lane < 32; lane++)
-      traffic.lane(lane, lane % 2 ? OP_LOAD : OP_STORE, CREDIT_W, rng.float_near(-2, 2));
+      traffic.lane(lane, lane % 2 ? OP_LOAD : OP_STORE, word_w, rng.float_near(-2, 2));
     first_beat = traffic.queue.size();
     traffic.issue(atu_traffic::PACK_NATURAL);
     traffic.queue[first_beat].mark = mark_first;
 
-    traffic.lane(0, earlier_add ? OP_ADD : OP_STORE, CREDIT_V, rng.float_near(-2, 2));
-    for (int lane = 1; lane < 24; lane++)
-      traffic.lane(lane, lane % 2 ? OP_STORE : OP_LOAD, CREDIT_W, rng.float_near(-2, 2));
+    traffic.lane(0, earlier_add ? OP_ADD : OP_STORE, word_v, rng.float_near(-2, 2));
+    for (int lane = 1; lane < probe_lane; lane++)
+      traffic.lane(lane, lane % 2 ? OP_STORE : OP_LOAD, word_w, rng.float_near(-2, 2));
     if (whole_quad) begin
-      for (int lane = 24; lane < 28; lane++)
-        traffic.lane(lane, OP_ADD, CREDIT_X, rng.float_near(-2, 2));
+      for (int lane = probe_lane; lane < probe_lane + 4; lane++)
+        traffic.lane(lane, OP_ADD, word_x, rng.float_near(-2, 2));
     end else begin
-      traffic.lane(24, OP_ADD, CREDIT_Y, rng.float_near(-2, 2));
+      traffic.lane(probe_lane, OP_ADD, word_y, rng.float_near(-2, 2));
     end
     traffic.issue(atu_traffic::PACK_NATURAL);
 
-    traffic.lane(0, OP_LOAD, CREDIT_X, 32'd0);
+    traffic.lane(0, OP_LOAD, word_x, 32'd0);
     traffic.issue(atu_traffic::PACK_NATURAL);
-    traffic.lane(1, OP_LOAD, CREDIT_BASE + 1, 32'd0);
+    traffic.lane(1, OP_LOAD, CREDIT_BASE + (bank + 1) % 8, 32'd0);
     traffic.issue(atu_traffic::PACK_NATURAL);
     mark_last(mark_after);
     drain();
@@ -177,6 +190,8 @@
     verify_range(CREDIT_BASE, 64);
     recording_returns = 1'b0;
 
+    credit_banks();
+
     $display("FIGURE credit_first_quad_cycles %0d", first_cycles);
     $display("FIGURE credit_later_quad_cycles %0d", later_cycles);
     rule = credit_revision() ? "four-credit" : "base";
@@ -189,6 +204,29 @@
     if (!credit_revision() && first_cycles != later_cycles)
       fail($sformatf("first quad of the instruction took %0d cycles, a later one %0d, under the base rule",
                      first_cycles, later_cycles));
+  endtask
+
+  // A lone add probe on every bank, in both beat slots, first of its
+  // instruction to the bank and after an earlier add of the instruction there
+  task automatic credit_banks();
+    int    first_cycles;
+    int    later_cycles;
+    string rule;
+
+    rule = credit_revision() ? "four-credit" : "base";
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int early = 0; early < 2; early++) begin
+        credit_probe(1'b0, 1'b0, first_cycles, bank, early[0]);
+        credit_probe(1'b1, 1'b0, later_cycles, bank, early[0]);
+        if (verbose)
+          $display("credit banks: bank %0d, probe in beat %0d, first add %0d cycles, later add %0d",
+                   bank, early ? 2 : 3, first_cycles, later_cycles);
+        if (credit_revision() ? first_cycles < later_cycles + 3 : first_cycles != later_cycles)
+          fail($sformatf("bank %0d, probe in beat %0d: first add %0d cycles, later add %0d (%s rule)",
+                         bank, early ? 2 : 3, first_cycles, later_cycles, rule));
+      end
+    end
+    verify_range(CREDIT_BASE, 64);
   endtask
 
   // Design review R9. Two instructions of one warp with the same age, 64

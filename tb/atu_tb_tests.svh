@@ -402,6 +402,53 @@
 
     verify_range(MACRO_BASE, 1024);
     verify_range(PAIR_BASE, 256);
+
+    window_turns();
+  endtask
+
+  // Groups whose last leaf takes a lower window entry than their first. A
+  // chain of one-add beats on one word of every bank first comes at full rate
+  // and fills the window, and then one beat every three cycles, as fast as
+  // the chain issues, so each freed entry is taken again at once and the
+  // oldest add of the chain moves up through the occupied entries. A quad
+  // then puts its first leaf on the lowest free entry, a load of another word
+  // on the next, and its last leaf on the entry that the oldest add has left
+  // in the meantime. Over a whole turn of the oldest add the last leaf takes
+  // each entry below the first, for occupied blocks of 4 to 15 entries.
+  task automatic window_turns();
+    localparam int BASE = 12288;
+    localparam int BLOCKS = 12;
+    int fast_beats [BLOCKS] = '{6, 8, 9, 11, 12, 14, 15, 17, 18, 19, 21, 22};
+    int cases;
+    int scenario;
+
+    cases = 0;
+    for (int block = 0; block < BLOCKS; block++)
+      cases += block + 5;
+    store_range(BASE, 16 * cases);
+    drain();
+
+    scenario = 0;
+    for (int block = 0; block < BLOCKS; block++) begin
+      for (int slow = 0; slow < block + 5; slow++) begin
+        int base;
+        base = BASE + 16 * scenario;
+        for (int beat = 0; beat < fast_beats[block] + slow; beat++) begin
+          for (int lane = 0; lane < 8; lane++)
+            traffic.lane(lane, OP_ADD, base + lane, rng.float_near(-2, 2));
+          traffic.issue(atu_traffic::PACK_NATURAL, beat < fast_beats[block] ? 0 : 2);
+        end
+        for (int quad = 0; quad < 8; quad++) begin
+          traffic.lane(4 * quad, OP_ADD, base + quad, rng.float_near(-2, 2));
+          traffic.lane(4 * quad + 1, OP_LOAD, base + 8 + quad, 32'd0);
+          traffic.lane(4 * quad + 3, OP_ADD, base + quad, rng.float_near(-2, 2));
+        end
+        traffic.issue(atu_traffic::PACK_NATURAL);
+        drain();
+        scenario++;
+      end
+    end
+    verify_range(BASE, 16 * cases);
   endtask
 
   // Load beats at full rate, and a stream of lone first adds
@@ -442,6 +489,7 @@
     verify_range(0, 2048);
 
     loads_behind_writers();
+    loads_behind_long_chains();
   endtask
 
   // Load beats behind a store beat or a chain of add beats to the same eight
@@ -513,6 +561,61 @@
                        load_edge - first_edge, writers, kind,
                        return_edge - first_edge, expected - first_edge));
     end
+  endtask
+
+  // Chains of add beats as above, four beats an instruction, so that under the
+  // four-credit rule only the first beat of each instruction waits for
+  // credits and the chain fills the sort window to its top entries. The load
+  // beat behind each chain length lands one entry further up.
+  task automatic loads_behind_long_chains();
+    localparam int BASE = 5120;
+    localparam int SHORTEST = 28;
+    localparam int LONGEST = 42;
+    localparam int FIRST_MARK = 6000;
+
+    store_range(BASE, 8 * (LONGEST - SHORTEST + 1));
+    drain();
+
+    for (int writers = SHORTEST; writers <= LONGEST; writers++) begin
+      int base;
+      int mark;
+      int first_beat;
+      int first_edge;
+      int load_edge;
+      int return_edge;
+      int expected;
+
+      base = BASE + 8 * (writers - SHORTEST);
+      mark = FIRST_MARK + 2 * writers;
+      first_beat = traffic.queue.size();
+      for (int beat = 0; beat < writers; beat++) begin
+        for (int lane = 0; lane < 8; lane++)
+          traffic.lane(8 * (beat % 4) + lane, OP_ADD, base + lane, rng.float_near(-3, 3));
+        if (beat % 4 == 3 || beat == writers - 1)
+          traffic.issue(atu_traffic::PACK_NATURAL);
+      end
+      traffic.queue[first_beat].mark = mark;
+      for (int lane = 0; lane < 8; lane++)
+        traffic.lane(lane, OP_LOAD, base + lane, 32'd0);
+      traffic.issue(atu_traffic::PACK_NATURAL);
+      mark_last(mark + 1);
+      drain();
+
+      first_edge = mark_accept_edge[mark];
+      load_edge = mark_accept_edge[mark + 1];
+      return_edge = mark_return_edge[mark + 1];
+      expected = first_edge + 13 + 3 * writers;
+      if (expected < load_edge + LOAD_LATENCY + 1)
+        expected = load_edge + LOAD_LATENCY + 1;
+      if (verbose)
+        $display("load behind %0d add beats in instructions of four: accepted %0d and seen %0d cycles after the first",
+                 writers, load_edge - first_edge, return_edge - first_edge);
+      if (return_edge != expected)
+        fail($sformatf("load beat %0d cycles behind %0d add beats in instructions of four seen returning at %0d, not %0d",
+                       load_edge - first_edge, writers, return_edge - first_edge,
+                       expected - first_edge));
+    end
+    verify_range(BASE, 8 * (LONGEST - SHORTEST + 1));
   endtask
 
   // rst_n alone in mid-traffic
@@ -796,6 +899,22 @@
       fail($sformatf("error_clear reads %h", value));
     u_ring.write(2, 32'h0000_0008);
     read_status(2'b00, value);
+
+    // Ages that differ in one bit only, each bit in turn
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      age_mismatch_allowed = 1'b1;
+      traffic.lane(1, OP_LOAD, 20 + bit_index, 32'd0);
+      traffic.lane(4, OP_ADD, 28 + bit_index, rng.float_near(-3, 3));
+      traffic.lane(7, OP_STORE, 36 + bit_index, rng.float_near(-3, 3));
+      traffic.break_age(6'(1 << bit_index));
+      traffic.issue(atu_traffic::PACK_NATURAL);
+      drain();
+      age_mismatch_allowed = 1'b0;
+      wait_ring(14);
+      read_status(2'b10, value);
+      u_ring.write(2, 32'h0000_0008);
+      read_status(2'b00, value);
+    end
 
     // Idle while beats flow, then at rest
     conflict_free(1'b1);

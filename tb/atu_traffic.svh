@@ -26,6 +26,7 @@ class atu_traffic;
   local slot_t  lanes [32];
   local bit     active [32];
   local bit     mismatch;
+  local logic [5:0] mismatch_flip;
 
   function new(atu_random rng);
     this.rng = rng;
@@ -40,6 +41,7 @@ class atu_traffic;
       active[lane] = 1'b0;
     end
     mismatch = 1'b0;
+    mismatch_flip = '0;
   endfunction
 
   function void lane(int number, logic [2:0] op, int word, logic [31:0] data);
@@ -52,9 +54,11 @@ class atu_traffic;
     lanes[number].data = data;
   endfunction
 
-  // The next instruction carries a second age in one slot of its first beat
-  function void break_age();
+  // The next instruction carries a second age in one slot of its first beat,
+  // 17 above its own, or with the bits of flip inverted
+  function void break_age(logic [5:0] flip = '0);
     mismatch = 1'b1;
+    mismatch_flip = flip;
   endfunction
 
   function int active_lanes();
@@ -144,7 +148,8 @@ class atu_traffic;
         index++;
       end
       if (mismatch && first_beat)
-        entry.beat[slots[slots.size() - 1]].age = age + 6'd17;
+        entry.beat[slots[slots.size() - 1]].age = (mismatch_flip != '0) ? age ^ mismatch_flip
+                                                                         : age + 6'd17;
 
       entry.gap = first_beat ? first_gap : rng.range(0, max_gap);
       entry.timed = timed;

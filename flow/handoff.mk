@@ -83,8 +83,9 @@ handoff-top: $(HANDOFF)/base/atu_top/SHA256SUMS
 #
 # Each hand-off SDC is read once, into a fresh session with the level's netlist, the
 # Liberty of its cells and macros and its SPEF, all from the hand-off folders. A missing
-# file, an SDC line that is not plain SDC or that the reader stops at or warns about, and
-# a negative slack each fail.
+# file, an SDC line that is not plain SDC or that the reader stops at or warns about, a
+# negative slack, a register without a rising clock edge and a finding of check_setup each
+# fail.
 handoff-lefs = $(TECH_LEF) $(KIT_LEFS) $(if $(filter atu_top,$(1)),$(HANDOFF)/$(2)/atu_slice/atu_slice.lef)
 
 # $(call handoff-readback,LEVEL,REVISION,MODE,CORNER,SDC,FOLDER)
@@ -125,16 +126,18 @@ $(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call 
 check-handoff:
 	@cat $^
 
-# Three copies of the slice's SDC of func at the slow corner must fail: one with an input
+# Four copies of the slice's SDC must fail. Of func at the slow corner: one with an input
 # delay written through the sign-off installation's procedure, as the constraints have it,
-# one naming a port that the slice does not have, and one with a 600 ps clock.
+# one naming a port that the slice does not have, and one with a 600 ps clock. Of shift at the
+# slow corner: one that holds scan_en at its port, as the constraints do, which leaves the
+# register files behind the clock gates without a rising edge.
 HANDOFF_FAILS = $(HANDOFF_CHECK)/fails
 
-# $(call handoff-fails,CASE,EXPECTED)
+# $(call handoff-fails,CASE,MODE,EXPECTED)
 handoff-fails = mkdir -p $(HANDOFF_FAILS)/$(1); \
-	$(call handoff-readback,atu_slice,base,func,slow,$(HANDOFF_FAILS)/$(1).sdc,$(HANDOFF_FAILS)/$(1)) && \
+	$(call handoff-readback,atu_slice,base,$(2),slow,$(HANDOFF_FAILS)/$(1).sdc,$(HANDOFF_FAILS)/$(1)) && \
 	{ echo "the $(1) case passed"; exit 1; }; \
-	grep -q '$(2)' $(HANDOFF_FAILS)/$(1)/atu_slice_func_slow.log || { echo "the $(1) case failed for another reason"; exit 1; }
+	grep -q '$(3)' $(HANDOFF_FAILS)/$(1)/atu_slice_$(2)_slow.log || { echo "the $(1) case failed for another reason"; exit 1; }
 
 check-handoff-fails: $(HANDOFF_CHECK)/base/atu_slice.files
 	mkdir -p $(HANDOFF_FAILS)
@@ -143,6 +146,11 @@ check-handoff-fails: $(HANDOFF_CHECK)/base/atu_slice.files
 	sed '0,/get_ports sreq_\*/s//get_ports sreq_nothing*/' $(HANDOFF)/base/atu_slice/atu_slice_func_slow.sdc \
 	  > $(HANDOFF_FAILS)/port.sdc
 	sed 's/-period 1176/-period 600/' $(HANDOFF)/base/atu_slice/atu_slice_func_slow.sdc > $(HANDOFF_FAILS)/period.sdc
-	@$(call handoff-fails,procedure,SDC lines are not plain SDC)
-	@$(call handoff-fails,port,STA-0366)
-	@$(call handoff-fails,period,setup WNS -)
+	awk '/^# The kit.s clock gate passes no rising edge/ { print "set_case_analysis 1 [get_ports scan_en]"; skip = 1 } \
+	  skip && /^set_input_delay -clock clk 0 \[get_ports scan_en\]/ { skip = 0; next } !skip' \
+	  $(HANDOFF)/base/atu_slice/atu_slice_shift_slow.sdc > $(HANDOFF_FAILS)/gate.sdc
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(HANDOFF_FAILS)/gate.sdc
+	@$(call handoff-fails,procedure,func,SDC lines are not plain SDC)
+	@$(call handoff-fails,port,func,STA-0366)
+	@$(call handoff-fails,period,func,setup WNS -)
+	@$(call handoff-fails,gate,shift,[1-9][0-9]* untimed)

@@ -46,6 +46,76 @@ foreach line $lines {
     early [expr {$early - $rise}] late [expr {$late - $rise}]]
 }
 
+# Clock gates held open
+#
+# The kit's clock gate has a falling arc whose condition is ENA or SE, and OpenSTA disables
+# the gate's plain arc once that condition holds, so a gate whose test enable is held at 1
+# passes no rising edge and its registers go untimed. Where a port's case analysis reaches
+# such a gate, we write the value on the port's buffer tree instead, at the highest pins
+# whose fan-out holds no gate, and leave the gates' test enables free.
+set clock_gates {ICG*}
+
+proc hold_points {net value} {
+  set points {}
+  set gates {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {$value == 1 && [string match $::clock_gates $master] && [get_property $pin lib_pin_name] eq "SE"} {
+      lappend gates [get_full_name $cell]
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && [llength $outputs] == 1
+              && [llength [get_pins -of_objects $cell -filter "direction == input"]] == 1} {
+      set stage [expr {[string match INV* $master] ? !$value : $value}]
+      lassign [hold_points [get_nets -of_objects $outputs] $stage] below below_gates
+      if {[llength $below_gates] == 0} {
+        lappend points [list [get_full_name $outputs] $stage]
+      } else {
+        lappend points {*}$below
+        lappend gates {*}$below_gates
+      }
+    } else {
+      lappend points [list [get_full_name $pin] $value]
+    }
+  }
+  return [list $points $gates]
+}
+
+proc sdc_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc case_lines {line} {
+  if {![regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+\{?([^\s\}\]]+)\}?\]\s*$} $line -> value port]} {
+    return [list $line]
+  }
+  lassign [hold_points [get_nets -of_objects [get_ports $port]] $value] points gates
+  if {[llength $gates] == 0} {
+    return [list $line]
+  }
+  set lines [list "# The kit's clock gate passes no rising edge in OpenSTA while its test enable is held at 1." \
+    "# $port is therefore held at $value on its buffer tree below the port, on every branch but those" \
+    "# to the test enables of [llength $gates] clock gates, in place of: [string trim $line]"]
+  foreach held {0 1} {
+    set pins [lmap point $points {lassign $point pin point_value; if {$point_value != $held} continue; sdc_name $pin}]
+    for {set first 0} {$first < [llength $pins]} {incr first 8} {
+      lappend lines "set_case_analysis $held \[get_pins {[join [lrange $pins $first [expr {$first + 7}]] { }]}\]"
+    }
+  }
+  lappend lines "# The port is static in this mode, so the gates' setup and hold checks on the test enable"
+  lappend lines "# are switched off, and the input delay only ties the port to a clock."
+  set names [lmap gate [lsort $gates] {sdc_name $gate}]
+  for {set first 0} {$first < [llength $names]} {incr first 8} {
+    lappend lines "set_disable_timing -from CLK -to SE \[get_cells {[join [lrange $names $first [expr {$first + 7}]] { }]}\]"
+  }
+  lappend lines "set_input_delay -clock $::first_clock 0 \[get_ports $port\]"
+  set ::gates_freed [expr {$::gates_freed + [llength $gates]}]
+  return $lines
+}
+set gates_freed 0
+regexp -line {^\s*create_clock\s.*-name\s+(\S+)} [join $lines "\n"] -> first_clock
+
 # Plain numbers in place of the procedure
 proc resolve {line} {
   if {![regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(.*)$} $line -> command name rest]} {
@@ -89,6 +159,10 @@ for {set index 1} {$index < [llength $lines]} {incr index} {
     continue
   }
   if {[regexp {^\s*set\s+\w+\s+\[\s*at_mean_arrival\s} $line]} continue
+  if {[regexp {^\s*set_case_analysis\s} $line]} {
+    lappend out {*}[case_lines $line]
+    continue
+  }
   if {![string match "#*" [string trim $line]] && [regexp {\$|at_mean_arrival|mean_clock_arrival|^\s*source\s} $line]} {
     if {[catch {resolve $line} resolved]} {
       puts "$run: $resolved"
@@ -113,6 +187,7 @@ puts $file [join $out "\n"]
 close $file
 
 puts [format "%s: %d port delays resolved against %s, written to %s" $run \
-  [llength [lsearch -all -regexp $out {^set_(input|output)_delay}]] \
+  [llength [lsearch -all -regexp $out {^set_(input|output)_delay -clock \S+ -(max|min) }]] \
   [join [lmap {name reference} $references {format "%s %.1f/%.1f ps" [dict get $reference clock] \
-    [dict get $reference early] [dict get $reference late]}] ", "] $::env(OUTPUT)]
+    [dict get $reference early] [dict get $reference late]}] ", "] $::env(OUTPUT)][expr {$gates_freed > 0 ? \
+  ", test enables of $gates_freed clock gates left free" : ""}]

@@ -9,6 +9,7 @@ suppress_message STA 1212
 #
 # Every command must be one that any SDC reader knows, and nothing may refer to a variable
 # or source a file, so that the constraints read without the installation they came from.
+# A dollar sign inside braces is part of a name (the netlist's flops end in $_DFF_P_).
 set commands {
   create_clock create_generated_clock set_propagated_clock set_clock_uncertainty
   set_clock_latency set_clock_transition set_clock_groups set_timing_derate set_case_analysis
@@ -36,8 +37,9 @@ foreach line [split $text "\n"] {
   regexp {^(\S+)} $words -> first
   set nested [regexp -all -inline {(?:^|\s)\[\s*([^\s\]]+)} $words]
   set inner [lmap {match word} $nested {set word}]
+  regsub -all {\{[^{}]*\}} $words {} bare
   if {$first ni $commands || [llength [lmap word $inner {if {$word in $objects} continue; set word}]] > 0 \
-        || [string first "\$" $words] >= 0 || [string first "\{*\}" $words] >= 0} {
+        || [string first "\$" $bare] >= 0 || [string first "\{*\}" $words] >= 0} {
     lappend unknown "line $number: $words"
   }
 }
@@ -97,21 +99,45 @@ if {$setup < 0 || $hold < 0} {
   set verdict FAIL
 }
 
-# Registers that the clock reaches without a rising edge are not timed here. The kit's
-# clock gate with its test enable held at 1 passes no rising edge in this timer, so in
-# shift the registers behind the gates are counted rather than failed.
+# Registers and endpoints
+#
+# Every register must see a rising edge of its clock, and check_setup must find nothing.
+# The kit's clock gate passes no rising edge in this timer while its test enable is held
+# at 1, so an SDC that holds the gates open leaves their registers untimed, and that fails.
 set registers [all_registers -rise_clock [all_clocks] -clock_pins]
-set untimed 0
+set untimed {}
 foreach pin $registers {
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || abs($arrival) > 1e9} {
-    incr untimed
+    lappend untimed [get_full_name $pin]
   }
 }
-set coverage [expr {$untimed > 0 ? ", $untimed of [llength $registers] registers without a rising clock edge" : ""}]
+if {[llength $untimed] > 0} {
+  set verdict FAIL
+}
+with_output_to_variable setup_text {check_setup -verbose}
+set findings 0
+foreach {match count} [regexp -all -inline -line {^Warning: There (?:is|are) (\d+) } $setup_text] {
+  incr findings $count
+}
+if {$findings > 0 || [regexp -line {^(Warning|Error)} $setup_text]} {
+  set verdict FAIL
+}
+set coverage [format ", %d of %d registers timed, %d untimed, %d check_setup findings" \
+  [expr {[llength $registers] - [llength $untimed]}] [llength $registers] [llength $untimed] $findings]
 
 set report [open $::env(REPORT) w]
 puts $report "$run, $sdc\n"
+puts $report "Registers without a rising clock edge: [llength $untimed]"
+foreach pin [lrange $untimed 0 19] {
+  puts $report "  $pin"
+}
+if {[llength $untimed] > 20} {
+  puts $report "  and [expr {[llength $untimed] - 20}] more"
+}
+puts $report "check_setup -verbose:"
+puts $report [string trimright $setup_text]
+puts $report ""
 close $report
 report_parasitic_annotation >> $::env(REPORT)
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $::env(REPORT)

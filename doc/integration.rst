@@ -18,9 +18,8 @@ takes the layouts as they stand and never starts a layout stage, and
 ``SHA256SUMS`` in each folder lists what it wrote. The base
 revision comes from ``build/atu_slice`` and ``build/atu_top``. The ECO
 revision comes from the ECO stage's ``build/atu_slice_eco`` and
-``build/atu_top_eco`` with ``make handoff REVISIONS="base eco"``. The ECO
-slice's views are built (run slice_eco_signoff_1 signs that layout off), and the
-ECO top has no layout yet, so it has no views. The views are built outputs and are not kept in the repository.
+``build/atu_top_eco`` with ``make handoff REVISIONS="base eco"`` (run
+handoff_2). The views are built outputs and are not kept in the repository.
 
 .. list-table:: Files of one level (``LEVEL`` is ``atu_slice`` or ``atu_top``)
    :header-rows: 1
@@ -70,6 +69,33 @@ request reads as follows (run handoff_1)::
 The files set the clocks propagated and need only the netlist and the Liberty
 to read. They name the kit's ``BUFx4_ASAP7_75t_R`` as the port driver,
 without its library, so they read at every corner.
+
+In ``shift`` the hand-off SDC holds ``scan_en`` differently from the
+constraints. The constraints set ``scan_en`` to 1 at its port, which opens every
+clock gate. The kit's clock gate (``ICGx1_ASAP7_75t_R``) has a falling arc
+whose condition is ``ENA`` or ``SE``, and OpenSTA switches off the gate's
+unconditional arc once that condition holds, so a gate with its test enable at 1
+passes no rising edge and the registers behind it go untimed. Sign-off mends its
+own copy of the kit's Liberty, which a chip's timer does not have. The hand-off
+SDC therefore holds ``scan_en`` at 1 on its buffer tree below the port, at the
+highest pins whose fan-out reaches no clock gate, and leaves the test enables
+of the gates free. In the top that is 79 buffer outputs, 852 flop ``SE`` pins
+and one slice's ``scan_en`` pin, which leave 68 gates free, and in the slice 53
+buffer outputs and 113 flop ``SE`` pins, which leave 16. Every flop still takes
+its scan input, and with ``SE`` free each gate passes both edges through the
+arcs that sign-off times. The port is static in shift, so the gates' setup and
+hold checks on ``SE`` are switched off (``set_disable_timing -from CLK -to
+SE``), and ``scan_en`` gets an input delay of 0 on ``clk`` only to tie it to a
+clock. An excerpt of the top's file at SS::
+
+   set_case_analysis 1 [get_pins {rebuffer1154/Y ... u_req_port.store_count\[2\]$_SDFF_PP0_/SE ...}]
+   set_disable_timing -from CLK -to SE [get_cells {u_req_port.g_beat\[0\].u_gate.u_icg ...}]
+   set_input_delay -clock clk 0 [get_ports scan_en]
+
+The pins follow the layout's buffer tree, so ``scripts/handoff_sdc.tcl``
+finds them on the routed database at every ``make handoff``. The ``func``
+files keep the constraints' ``set_case_analysis 0 [get_ports scan_en]``, since
+a test enable at 0 lets the gate follow its enable.
 
 Pins
 ====
@@ -331,6 +357,16 @@ revision carries two changes, each described in the ATU interface document
        credits. Results are unchanged, and only the timing of ``req_ready``
        and of returns behind waiting adds moves.
 
+       This differs from the change's specification, which holds an
+       instruction's first add to each bank. In a beat with mixed ops the
+       first request to a bank can be a load or store, which then takes the
+       wait, while the add behind it is sent on one credit. On the mixed-op
+       workload of test ``credit_mixed`` (seeds 1 to 12, 1,152
+       instructions) this costs 7 cycles in 17,187 (0.04%) against a
+       reference that marks the first add itself, and the ECO revision takes
+       19 cycles more than the base (run record credit_mixed_1; see the top
+       micro-architecture, section Beats with mixed ops).
+
 Both revisions keep the contract and the bounds above, so the chip needs the
 same integration for either: the same ports, pins, outline, clock entry, grid
 and bump map. Their views differ in timing and layout, and the figures in
@@ -357,11 +393,15 @@ Timing of the views
 Each hand-off SDC was read once into a fresh openroad session with the
 hand-off netlist, the Liberty of its cells and macros (for the top, the
 slice's hand-off Liberty) and the hand-off SPEF, with no file of the sign-off
-installation (``make check-handoff``, run handoff_1). Every file read without
-a message. The check fails on a missing view, on an SDC line that is not plain
-SDC or that the reader warns about, and on a negative slack.
+installation (``make check-handoff``, runs handoff_1 and handoff_3). Every
+file read without a message. The check fails on a missing view, on an SDC line
+that is not plain SDC or that the reader warns about, on a negative slack, on a
+register whose clock pin sees no rising edge and on any finding of
+``check_setup -verbose`` (unconstrained endpoints, unclocked registers, ports
+without a delay, loops). Every register of both levels is timed in both modes:
+4,558 in the base top, 4,595 in the ECO top and 3,412 in each slice.
 
-.. list-table:: Worst slack, read-back (run handoff_1) and sign-off (runs slice_signoff_3 and top_signoff_1), in ps
+.. list-table:: Worst slack, read-back (run handoff_1, the top's ``shift`` run handoff_3) and sign-off (runs slice_signoff_3 and top_signoff_1), in ps
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -409,28 +449,31 @@ SDC or that the reader warns about, and on a negative slack.
      - +7.7
    * - top, ``shift``
      - SS
-     - +904.6 (partial)
+     - +840.6
      - +846.2
-     - +44.1 (partial)
+     - +24.8
      - +25.2
    * - top, ``shift``
      - FF
-     - +1,037.9 (partial)
+     - +1,009.6
      - +1,012.3
-     - +18.9 (partial)
+     - +9.3
      - +7.7
 
 The hand-off SPEF is the layout flow's extraction, while sign-off extracts
 the layout again with its own via resistances, so the two read a path a few
 ps apart. The top's worst setup path is the same in both (``req_op[14]`` into
-``u_req_port.illegal_event``). In ``shift``, openroad passes no rising edge
-through the kit's clock gate while its test enable is held at 1, so the
-read-back leaves the 3,289 top registers behind clock gates and the slice's
-register files untimed. The top's ``shift`` rows therefore cover only its
-free registers, and sign-off's figures, which time every register, are the
-ones to go by. Run handoff_1 has the typical corner too.
+``u_req_port.illegal_event``). Run handoff_1 has the typical corner too.
 
-.. list-table:: Worst slack of the ECO revision, read-back (run handoff_2) and sign-off (run release_1), in ps
+The ``shift`` files of runs handoff_1 and handoff_2 held ``scan_en`` at its
+port, and their read-back left the top's 3,289 registers behind clock gates
+and the slice's eight register files without a rising edge while it passed.
+With the test enables of the gates left free (see Hand-off views), the top's
+worst ``shift`` slack comes within 6 ps of sign-off's, and its worst hold
+equals that of ``func``, since the two modes share the clock tree and the
+hold uncertainty (run handoff_3).
+
+.. list-table:: Worst slack of the ECO revision, read-back (run handoff_2, ``shift`` run handoff_3) and sign-off (run release_1), in ps
    :header-rows: 1
    :widths: 22 10 17 17 17 17
 
@@ -464,10 +507,35 @@ ones to go by. Run handoff_1 has the typical corner too.
      - +314.9
      - +7.6
      - +4.4
+   * - slice, ``shift``
+     - SS
+     - +8,838.4
+     - \-
+     - +48.3
+     - \-
+   * - slice, ``shift``
+     - FF
+     - +9,167.2
+     - \-
+     - +17.9
+     - \-
+   * - top, ``shift``
+     - SS
+     - +840.6
+     - \-
+     - +24.8
+     - \-
+   * - top, ``shift``
+     - FF
+     - +1,009.6
+     - \-
+     - +7.6
+     - \-
 
 The ECO top's worst setup lies on its request inputs, which the credit change's
 new-instruction flags read (run record eco_top_2), and its worst hold at FF is
-4.1 ps below the base's in sign-off.
+4.1 ps below the base's in sign-off. The record of run release_1 gives no
+``shift`` figures, so those rows have no sign-off column.
 
 The views were built again on the top's layout of commit a384ce2 (run
 clean_signoff_1), whose M9 grid differs from the one above. The read-back

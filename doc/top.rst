@@ -290,10 +290,117 @@ layout of the change missed setup there by over 400 ps (run record
 eco_top_2). The change stays at 37 flops and 229 gates. For the same
 reason the mark falls on the first request of an add-carrying beat to each
 bank, not on its first add. The two are the same when the slots of a beat
-share one op, which is the case for every warp instruction. In a beat with
-mixed ops (rule 6 of the LSU contract) a load or store can take the
-four-credit wait in place of the add behind it. Results do not change in
-either case.
+share one op. Results do not change in either case.
+
+Beats with mixed ops
+~~~~~~~~~~~~~~~~~~~~
+
+The slots of one beat may carry different ops (rule 6 of the LSU contract),
+and then the mark of the ECO as built differs from the change's
+specification in three ways:
+
+* A load or store ahead of an add to the same bank in the beat waits for
+  four credits, and the add behind it goes on one.
+* An add-carrying beat's first load or store to a bank where the beat has no
+  add waits for four credits, where the specification holds nothing.
+* ``banks_seen`` takes every bank that an add-carrying beat reaches, so the
+  first add to a bank in a later beat of the instruction goes on one credit
+  when an earlier beat reached that bank only with a load or store.
+
+Test ``credit_mixed`` runs 96 instructions of one to four beats on banks 0
+and 1, mostly on one hot word a bank, and most of its quads put a load or
+store ahead of adds to the same word. Over 12 seeds the ECO as built holds
+630 requests that the specification would hold as well, 1,449 that it would
+not, and misses 1,346 that it would (2,921 beats). The same traffic was timed on the base,
+on the ECO as built and on a reference that marks the first add itself (run
+record credit_mixed_1).
+
+.. list-table:: Test ``credit_mixed``, seeds 1 to 12, 1,152 instructions
+   :header-rows: 1
+
+   * - revision
+     - cycles to the last return
+     - per instruction
+     - against the base
+   * - base
+     - 17,175
+     - 14.909
+     - \-
+   * - ECO as built
+     - 17,194
+     - 14.925
+     - +19 (+0.11%)
+   * - reference, mark on the first add
+     - 17,187
+     - 14.919
+     - +12 (+0.07%)
+
+The mixed-op difference therefore costs 7 cycles in 17,187 (0.04%), and a
+single seed moves by -1 to +7 cycles. It stays small because a counter can
+only fall below four when at least 21 requests of the slice are in the
+window or on their way to it, and most of them wait on the hot word. Holding
+one more request until three further credits come back then delays nothing
+that the slice could issue in those cycles. In seeds 1 to 3 the
+four-credit rule held a slice's head request in only 37 to 58 of about
+1,300 cycles.
+
+Why the base shows no stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change was asked for to remove a head-of-line stall in the base, where
+the leaves of a quad enter a full window one credit at a time and the open
+group waits there for its leader. At a ``WINDOW_DEPTH`` of 24 the window
+never stalls on that. A follower never blocks another entry, because an
+entry waits only on older entries of its word that are not followers (ATU
+slice micro-architecture, section Issue rules). The slice receives its
+requests in order, so no younger request could use an entry that a follower
+holds, and the older entries do not depend on the group. In both rules the
+leader therefore needs the same fourth credit to come back. The base sends
+each leaf as its credit comes back and the leader with the fourth, while
+the ECO waits for the fourth and then sends the four leaves one a cycle, so
+its leader reaches the slice three cycles later.
+
+.. list-table:: First probe of test ``credit_stall`` on slice 0, in cycles from the
+   acceptance of its first beat
+   :header-rows: 1
+
+   * - event
+     - base
+     - ECO
+   * - counter first at 0
+     - 29
+     - 29
+   * - fourth credit back since the probe's adds came up
+     - 175
+     - 175
+   * - leaves sent
+     - 165, 166, 175, 176
+     - 176 to 179
+   * - followers in the window
+     - one to three from 167 to 177, all 24 entries in use from 168, while the
+       older stores and loads go on issuing
+     - one or two at 178 and 179
+   * - next instruction accepted
+     - 177
+     - 180
+
+A stall of the kind the change targets needs the followers of an open group
+to keep entries that the requests holding up its leader need. A slice has
+at most three followers open at a time, because all lanes of a quad reach it
+before any lane of the next quad, so that takes a window of three entries,
+far below the usable 10 to 24. A search for a case used directed
+workloads (36 cases on bank 0): three ways to fill the window (stores and
+loads of one word alternating, a chain of eight add groups, loads behind one
+store), each with six probes (a whole quad, a quad split over two words, two
+quads, a quad at the start of the instruction, a quad with loads to four
+other banks in its beat, a lone add) and with or without an earlier add of
+the instruction to the bank. The base was never slower. The ECO was 3
+cycles slower for a quad, 11 for a lone add and equal where the window did
+not fill, and the load behind the probe returned at the same cycle in both
+(run record credit_mixed_1). The only cases in which the ECO came out
+ahead were second-order ones in random traffic, such as seed 12 of
+``credit_mixed`` at 2 cycles in 1,419, where a held request shifts the
+slice's issue order.
 
 
 Request crossbar

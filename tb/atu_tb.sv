@@ -669,6 +669,7 @@ module atu_tb;
       "fp_corners":      test_fp_corners();
       "random":          test_random();
       "counterexamples": test_counterexamples();
+      "credit_mixed":    test_credit_mixed();
       "signed_zero", "credit_stall", "credit_marks", "revision": test_eco(test_name);
       default:           fail($sformatf("no test named %s", test_name));
     endcase
@@ -678,5 +679,6 @@ module atu_tb;
 
   `include "atu_tb_tests.svh"
   `include "atu_tb_eco_tests.svh"
+  `include "atu_tb_credit_mixed.svh"
 
 endmodule

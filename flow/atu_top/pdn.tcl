@@ -18,8 +18,12 @@ set core_west [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+# M5 pairs every 5.4 um. With the lane buffers at the spine end of their wires, the
+# spine's own cells were the worst drop of the top, and half of it lay between M7 and
+# the rows.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
 # M7 comes in VSS and VDD pairs, one pair over the middle of every slice, since the
 # sign-off analysis draws a slice's current at the middle of each of its M6 supply pins.
 # The pair pitch is a twelfth of the column pitch, so every column meets the same pattern

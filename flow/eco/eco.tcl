@@ -186,6 +186,86 @@ foreach name [dict keys $touched] {
 }
 note "[llength $added] cells added ([llength $flops] flops), $removed removed, $dropped nets dropped"
 
+# Side readers behind a buffer, where ECO_SIDE_READERS is set. A base net that the patch
+# reads at that many new cells or more carries their load on a path of the base, which was
+# timed without it: at the top, a credit bit read by four new cells slowed its path to a
+# request port by 19 ps. New readers whose outputs reach no base cell and no port then
+# share one buffer on that net; readers on a base path stay on it.
+proc on_base_path {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [dict exists $::origin [[$other getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set side_count 0
+if {[info exists ::env(ECO_SIDE_READERS)]} {
+  set side_master [$db findMaster $::env(ECO_SIDE_BUFFER)]
+  if {$side_master eq "NULL"} {
+    utl::error FLW 967 "no master $::env(ECO_SIDE_BUFFER)"
+  }
+  set readers {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict lappend readers [$net getName] $iterm
+      }
+    }
+  }
+  dict for {name iterms} $readers {
+    set net [$block findNet $name]
+    set base_driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [dict exists $origin [[$other getInst] getName]]} {
+        set base_driven 1
+      }
+    }
+    if {!$base_driven || [llength $iterms] < $::env(ECO_SIDE_READERS)} {
+      continue
+    }
+    set side {}
+    foreach iterm $iterms {
+      if {![on_base_path [$iterm getInst]]} {
+        lappend side $iterm
+      }
+    }
+    if {[llength $side] < 2} {
+      continue
+    }
+    incr side_count
+    set side_net [odb::dbNet_create $block "eco_side_net_$side_count"]
+    set buffer [odb::dbInst_create $block $side_master "eco_side_$side_count"]
+    foreach iterm $side {
+      $iterm disconnect
+      $iterm connect $side_net
+    }
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $side_net
+      }
+    }
+    lappend added $buffer
+    dict set touched $name 1
+    dict set touched [$side_net getName] 1
+    note "side buffer eco_side_$side_count on $name for [llength $side] of its [llength $iterms] new readers"
+  }
+  note "$side_count side buffers, [llength $added] cells added in all"
+}
+
 # First places: the middle of the drivers of each new cell's inputs and the readers of its
 # outputs, a few rounds so that chains of new cells settle between their ends. The other
 # readers of an input net do not count, since a net such as the port's accept reaches far

@@ -266,7 +266,8 @@ channels of 11.66 um.
      - MX
 
 The spine runs from y = 92.42 to 141.48 um (49.06 um). Rows lie only in the spine, in the
-south port rows and in the north margin. The rows beside the slices, in the channels and
+south port rows and in the north margin. The south rows are cut under slices 5 and 6 and
+their channel, where the lane pins stand (see Pins), so no cell stands under the lane field. The rows beside the slices, in the channels and
 the side margins, are removed before the taps go in, because rows that short get no taps
 and a cell placed there would break the tap distance. The channels therefore stay plain.
 Rows keep 1 um from every slice edge.
@@ -282,7 +283,7 @@ slice therefore has an inclusive region in the spine, 10 um deep along its pin f
 holds the flops driving its ``sreq_`` pins and the flops taking its ``sret_`` pins, with
 the inverters and reset gates between. Other cells may share the regions.
 
-We also tried leaving the return registers free. The placer then put them between the
+A layout with the return registers left free was tried too. The placer then put them between the
 slices and the collector, and the ``sret_`` paths of slices 3 and 7 took 394 ps. With both
 kinds in the regions, every ``sreq_`` pin is reached within 269 ps of the clock and every
 ``sret_`` pin is captured within 151 ps.
@@ -299,8 +300,9 @@ Pins
      - Place
    * - ``req_*``, ``ret_*`` (769)
      - M7
-     - One field in the middle of the south edge, x = 192.7 to 342.5 um, three M7
-       tracks to a pin. Lane slots 0 to 3 lie west of the middle, slots 4 to 7 east of it.
+     - One field in the middle of the south edge, about x = 192 to 343 um, only on M7
+       tracks that the grid leaves free, at least two tracks apart. Lane slots 0 to 3 lie
+       west of the middle, slots 4 to 7 east of it.
    * - ``scan_in`` and ``scan_out`` 0, 4 and 3, 7
      - M7
      - South edge under columns 0 and 3
@@ -325,6 +327,14 @@ by up to 180 um, so that ten of them reached 338 to 419 ps of slew against 320 p
 extraction. With those pins on the west edge the same flow left no slew miss and setup
 slack rose from +50.9 to +130.9 ps at SS (run top_layout_1).
 
+Over the slices M7 is the top's only routing layer, so a lane wire runs on one M7 track
+from its pin to the spine. Two things used to push jogs and buffers into the south rows
+under the field (run record top_field_1): pins under or beside an M7 strap, which had to
+jog to a free track, and the lanes' port and repair buffers, which the placer put in the
+rows at the pin. ``flow/atu_top/pin_tracks.tcl`` now keeps the straps' spans, widened by
+the spacing that a wire keeps from a strap, out of the pin edge, and the rows under the
+field are cut, so every lane wire is straight and its buffers stand at the spine end.
+
 Power grid
 ----------
 
@@ -344,7 +354,7 @@ Power grid
      - rails of the spine, port and margin rows
    * - M5
      - 0.12 um
-     - 10.8 um
+     - 5.4 um (VDD and VSS 0.072 um apart)
      - 0.3 um
      - straps where there are rows
    * - M6
@@ -354,8 +364,8 @@ Power grid
      - straps where there are rows
    * - M7
      - 0.544 um
-     - 10.8 um
-     - 2.0 um
+     - 11.124 um, a twelfth of the column pitch (VSS and VDD 0.096 um apart)
+     - one pair over the middle of each slice's M6 supply pins
      - straps over the whole die, dropping onto the slices' M6 supply pins
    * - M8
      - 2.0 um
@@ -370,7 +380,7 @@ Power grid
        specification's power plan, and the top's supply pins
 
 The VSS strap of each layer follows its VDD strap at the spacing that the pitch leaves
-(5.4 um apart on M7, 3.0 um on M8). The via arrays from M6 to M7 and from M7 to M8 use a cut pitch
+(3.0 um on M8); M5 and M7 come in pairs. The via arrays from M6 to M7 and from M7 to M8 use a cut pitch
 of 0.078 um and those from M8 to M9 one of 0.114 um, because the tool's default arrays break
 the cut spacing rules of V6 to V8. A macro grid with only a connection from M6 to M7 joins
 each slice's M6 straps to the M7 straps that cross it.
@@ -396,8 +406,15 @@ slice with M7 pairs of its own every 5.4 um and one pair over its middle, and re
 margins of 20% slew and 10% capacitance. The denser M7 over the south row of slices took
 routing room from the south pin field, though. That layout missed setup by 3.3 ps on a
 lane request input and the slew limit at one pin, and with the old margins global routing
-ended with overflow there. Run record top_ir_1 has the attempts. The top's drop stays
-open until the south pin field has the room for the denser M7.
+ended with overflow there. Run record top_ir_1 has the attempts.
+
+Run record top_field_1 measured the field and found the crowding in the south rows under
+it, not in the M7 tracks. With those rows cut and the pins on free tracks, one die-wide M7
+pattern of pairs at 11.124 um, a pair over every slice's middle, routed without overflow
+(layout field_1: 1.607% and 1.505%). Its worst points moved to the spine's clock buffers,
+and M5 pairs every 5.4 um brought the drop to 1.466% on VDD and 1.263% on VSS (layout
+field_2), within the 1.5% with 0.034% to spare on VDD. That margin is small, and the
+figure rests on the register file's typical-only Liberty.
 
 Clock trunk
 -----------
@@ -415,7 +432,7 @@ meets the one-track M7 pin. The tree builder works only on the tap and gate nets
 behind the 68 clock gates and ``ring_clk``.
 
 The tree builder does not balance a branch behind a clock gate against the rest, so after
-the tree we add delay buffers (BUFx2, about 33 ps each at SS) in front of each gate's clock
+the tree the flow adds delay buffers (BUFx2, about 33 ps each at SS) in front of each gate's clock
 input until the mean arrival of its flops meets that of the free flops. In the final
 layout the collector's 64 lane gates take two to four each, the two beat gates and the
 ring's publish gate four each and the return gate none, 201 in all. The count follows the

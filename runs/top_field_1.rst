@@ -5,21 +5,21 @@ The 769 lane pins (``req_*`` and ``ret_*``) sit on every third M7 track along th
 edge from x = 192.7 to 342.5 um, under ``u_slice5``, ``u_slice6`` and the 11.8 um channel
 between them. The lanes run from there up over the south row of slices to the spine. The
 denser slice M7 grid of the grid runs left the field short of room (top_grid_2, 3 and 7
-overflowed in global routing, top_grid_8 routed with detours), so we measured how the
-field is used in the base layout of release 1.0 and in top_grid_8, the only run of the
+overflowed in global routing, top_grid_8 routed with detours), so this record measures
+how the field is used in the base layout of release 1.0 and in top_grid_8, the only run of the
 denser grid with a routed DEF.
 
 The figures come from three scripts on each run's DEF, with the platform's LEFs and the
 slice's abstract: ``scripts/field_tracks.py`` (tracks, on ``6_final.def``),
 ``scripts/field_cells.py`` (cells, on ``6_final.def``) and ``scripts/congestion_map.py``
 (the router's congestion report, with ``4_cts.def`` for the nets). Each stops with an
-error on a missing file or a line it does not understand, which we saw on a cut DEF, a
+error on a missing file or a line it does not understand, which was seen on a cut DEF, a
 pin with a misspelt keyword and a congestion report with one altered line.
 
 M7 tracks over the field
 ------------------------
 
-We counted the M7 tracks of the DEF's grid (0.064 um pitch) across each slice, the
+The count takes the M7 tracks of the DEF's grid (0.064 um pitch) across each slice, the
 channel and the field (x = 185 to 350 um), over the height of the south slice row
 (y = 5.13 to 92.32 um). A 0.032 um wire must keep 0.072 um from a strap wider than
 0.033 um (the tech LEF's M7 spacing table), so a 0.544 um strap blocks every track within
@@ -108,8 +108,8 @@ Slice 6 carries far fewer lane wires than slice 5 although it has as many pins.
 Cells under the field
 ---------------------
 
-The south rows are the 13 rows from y = 0.54 to 4.05 um, below the slices at 5.13 um. We
-counted the cells whose origin lies between x = 185 and 350 um, by name, and sorted each
+The south rows are the 13 rows from y = 0.54 to 4.05 um, below the slices at 5.13 um. The
+count takes the cells whose origin lies between x = 185 and 350 um, by name, and sorted each
 cell's output nets by their farthest load: a port, the spine (y = 92.3 to 141.5 um) or
 the south rows themselves.
 
@@ -245,7 +245,7 @@ Not measured
 
 * The router's report gives no demand per layer, and it has no heatmap command, so the
   worst gcells are given with the layers of one direction summed. A rerun of global
-  routing would give the same report, so we did not rerun it, and the raw track overflow
+  routing would give the same report, so it was not rerun, and the raw track overflow
   per gcell, which separates the runs, was not measured.
 * top_grid_2 and top_grid_7 stopped before detailed routing, so their tracks and cells
   were not counted.
@@ -292,3 +292,117 @@ The denser slice grid takes 280 M7 tracks over the field, but more than half of 
 free. The crowding is horizontal, in the 13 south rows under the field's middle, and is
 made by the lanes' own port nets and repeater chains, not by the M7 straps over the
 slices.
+
+The field redesigned
+--------------------
+
+The measurements point at the south rows, not at the M7 straps, so the field, its rows and
+the grid over the south row were changed together:
+
+* **South rows under slices 5 and 6 cut** (``flow/atu_top/tapcell.tcl``, message FLW-0934).
+  The rows below the two slices and their channel, from the west edge of slice 5's halo to
+  the east edge of slice 6's, are split round the field. No cell can stand under the field
+  any more, so every lane wire runs straight north on M7 from its pin to the spine, and the
+  port and repair buffers of each lane stand at the spine end of the wire. The port model
+  (the locked BUFx4 driver and 4 fF load) drives about 90 um of M7, well inside the slew
+  and capacitance limits with the repair margins kept (slew 40%, capacitance 20%).
+* **Lane pins on free M7 tracks** (``flow/atu_top/pin_tracks.tcl``, read before pin
+  placement). The spans of the M7 straps at the south edge, widened by the spacing that a
+  signal wire keeps from a strap, are excluded from the pin edge, and the pins may then
+  stand two tracks apart. No lane pin lies under or beside a strap, so no lane wire jogs.
+* **M7 pairs over every slice's middle** (``flow/atu_top/pdn.tcl``). M7 is one die-wide
+  pattern of VSS/VDD pairs at a twelfth of the column pitch (11.124 um), placed so that one
+  pair stands over the middle of each slice's M6 supply pins, where the analysis draws the
+  slice's current. The pattern is the same over every column, at about the density of
+  single straps every 5.4 um.
+* **M5 pairs every 5.4 um** (layout field_2 only). With the buffers at the spine end, the
+  worst drop of field_1 moved into the spine's clock buffers, and half of their drop lay
+  between M7 and the rows.
+
+The outline, the channels, the pin edges, the port budgets, the bump map, the repair
+margins and the 0.5% / 1.5% split are unchanged.
+
+Layouts
+-------
+
+Each layout was built to GDS by ``make final-top`` on its commit and judged by sign-off's
+``slack``, ``electrical``, ``power`` and ``ir`` checks (``signoff run --only``), with the
+slices' sign-off folders in place so that the top's analysis draws their power. Setup and
+hold are the worst of all corners after sign-off's extraction; the drop is static, in % of
+0.7 V, against the top's 1.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout (commit)
+     - global routing
+     - detailed routing
+     - setup, hold (ps)
+     - drop VDD, VSS
+     - worst points
+     - power
+   * - release_1, base (84b64e0)
+     - clean
+     - clean
+     - +116, as released
+     - 2.09%, 1.89%
+     - u_slice4, u_slice6
+     - \-
+   * - field_1 (24a502c)
+     - 8 tracks over at the end (release_1's first pass: 391)
+     - 0 violations
+     - +85.1, +6.2
+     - 1.607%, 1.505%
+     - clock buffers in the spine at (200.88, 103.41) and (330.75, 103.68) um
+     - 166.23 mW
+   * - field_2 (46a6947)
+     - clean
+     - 0 violations
+     - +41.9, +13.3
+     - 1.466%, 1.263%
+     - u_slice5 at (200.367, 50.381) um (10.3 mV), u_slice2 (8.84 mV)
+     - 166.39 mW
+
+field_1 passes slack and electrical but misses the drop on both rails. field_2 passes all
+four checks, with 0.034% left on VDD and 0.237% on VSS. Its setup slack is lower than
+field_1's, since the denser M5 takes M5 tracks in the spine.
+
+The ECO revision on each base (``make eco-top``, same checks on ``atu_top_eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO layout
+     - stage
+     - cells added
+     - setup, hold (ps)
+   * - on field_1 (ab1b514)
+     - new gates SLVT, new cells on base paths placed among that path's base cells
+     - 266
+     - +15.4, +6.3
+   * - on field_2 (ab1b514)
+     - as above
+     - 266
+     - -3.2, +11.6; the miss runs from ``credits[18]`` to ``sreq_data[115]`` through a
+       new AO21x2, on a base net whose AND5 driver also feeds four new cells of the patch
+   * - on field_2 (b52c232)
+     - new side readers of a base net share one buffer
+     - 286 (21 buffers)
+     - +7.5, +11.7
+
+The figures of the last row come from this stage's own sign-off run of ``slack`` and
+``electrical``; its ``ir`` run took no slice power, since no slice sign-off folder was in
+place, and its 0.54% is not a figure of the design. The ECO revision's drop is the one of
+the release run.
+
+Margin
+------
+
+field_2 leaves 0.034% of 0.7 V (0.24 mV) on VDD, not the margin that was aimed for. The
+figure rests on the register file's typical-only Liberty and on activity from a run
+without cell delays, so a few percent more slice current would move it over the limit.
+Further steps that the what-if script (``scripts/ir_what_if.tcl``) rated, on the placed
+base: ideal M5 and M6 would take field_1's 1.46% to 0.67%, ideal M8 and M9 to 0.74%, and
+ideal M7 only to 1.38%, so the remaining drop lies in the rows' lower straps and in the
+sideways run on M8 and M9. None of these was built in this record. The small margin is
+listed as a weakness.

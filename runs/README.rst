@@ -441,6 +441,96 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - 6,059
+   * - top_field_1
+     - atu_top
+     - 01d6394
+     - measurements of the south pin field on release_1 and top_grid_8
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - field_1
+     - atu_top
+     - 24a502c
+     - routing, extracted; drop 1.607% VDD, 1.505% VSS
+     - +85.1
+     - 0
+     - +6.2
+     - 8
+     - 0
+     - \-
+   * - field_1 ECO
+     - atu_top_eco
+     - ab1b514
+     - ECO stage on field_1, extracted
+     - +15.4
+     - 0
+     - +6.3
+     - \-
+     - 0
+     - \-
+   * - field_2
+     - atu_top
+     - 46a6947
+     - routing, extracted; drop 1.466% VDD, 1.263% VSS
+     - +41.9
+     - 0
+     - +13.3
+     - none
+     - 0
+     - \-
+   * - field_2 ECO a
+     - atu_top_eco
+     - ab1b514 on field_2
+     - ECO stage, extracted
+     - -3.2
+     - \-
+     - +11.6
+     - \-
+     - 0
+     - \-
+   * - field_2 ECO b
+     - atu_top_eco
+     - b52c232
+     - ECO stage with side buffers, extracted
+     - +7.5
+     - 0
+     - +11.7
+     - \-
+     - 0
+     - \-
+   * - mutants_3
+     - all four
+     - fb30585
+     - mutants with the new tests: 29/30 and 20/20 at each
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - handoff_3
+     - both levels, both revisions
+     - bcd0067
+     - hand-off views of release_1's layouts read back, every register timed in shift
+     - +840.6 (top, shift)
+     - \-
+     - +24.8
+     - \-
+     - \-
+     - \-
+   * - credit_mixed_1
+     - atu_top_eco
+     - 6277d8b
+     - bench only: mixed-op beats, 7 cycles in 17,187
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -466,3 +556,7 @@ Records
    eco_top_2
    handoff_2
    release_1
+   top_field_1
+   mutants_3
+   handoff_3
+   credit_mixed_1

@@ -15,7 +15,7 @@ RTL and on the synthesized and final netlists, and every one passed. The LSU
 contract checker is active in every test. The Murphi runs are those of
 ``make model``, with the results listed in "Murphi models of the ordering
 protocol" (section "Running"). They check the protocol's rules, not the RTL
-itself. We also ran the twelve tests in Verilator on commit ca3f0a6, and
+itself. The twelve tests also ran in Verilator on commit ca3f0a6, and
 again on commit de9c64c with ``eco/credit.patch`` applied. All passed in both.
 
 .. list-table::

@@ -474,8 +474,8 @@ back pressure, and the returns of consecutive beats can come in consecutive
 cycles.
 
 A beat of loads accepted at edge A on conflict-free traffic makes
-``ret_valid`` go high just after edge A+6, so it is seen at edge A+7. We count
-that as a latency of 6 cycles, and this block gives exactly 6 for every
+``ret_valid`` go high just after edge A+6, so it is seen at edge A+7. This
+counts as a latency of 6 cycles, and this block gives exactly 6 for every
 conflict-free load beat, which a testbench checks. The architecture bounds the
 latency at 8, which leaves room for one more register on each crossbar path,
 and the checked figure below is held to that bound.

@@ -110,7 +110,7 @@ Every output but ``scan_out`` comes straight from a flop.
 Pipeline
 ========
 
-We count edges from the issue edge E. The window selects the operation in the
+Edges are counted from the issue edge E. The window selects the operation in the
 cycle that starts at E, from a window entry or from the slice input register,
 so a request that finds nothing in its way issues in the cycle right after it
 reached the input register. Every operation may read its macro at E+1 and
@@ -364,7 +364,7 @@ E+1 to E+6, which is what ``atu_accumulate`` covers with ``RECORD_DEPTH`` of
 registered writes of the five cycles before it (landing at E+1 to E+5). It
 takes the newest match, and memory when none matches. The result register is
 not a source of its own. When the operation three slots ahead is a group, its
-result is on the write port in exactly the cycle of our stage one, so the port
+result is on the write port in exactly the cycle of this group's stage one, so the port
 already gives that value.
 
 Two cases show the spacing at its limit. A group at 3 after a group at 0 on

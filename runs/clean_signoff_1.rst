@@ -1,7 +1,7 @@
 Clean make signoff at a384ce2
 =============================
 
-We ran ``make signoff SIGNOFF_FLAGS=--record`` once in a fresh clone of commit a384ce2,
+This run is one ``make signoff SIGNOFF_FLAGS=--record`` once in a fresh clone of commit a384ce2,
 with ``build/`` linked to an empty folder. It rebuilt both levels from the RTL to GDS,
 signed off the slice and then the top, and ran every own check. The make call exited 0
 after 4,294 s. Both layouts came out byte for byte as the ones built in the working tree:

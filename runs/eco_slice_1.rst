@@ -2,7 +2,7 @@ First ECO of the slice: signed zero
 ===================================
 
 The signed-zero patch (``eco/signed_zero.patch``) makes an absent leaf of the quad tree
-enter as -0 in place of +0. We made it as an ECO stage on the routed base of the slice
+enter as -0 in place of +0. It was made as an ECO stage on the routed base of the slice
 (``make eco-slice THREADS=6``, flow/eco.mk), on the base layout that ``make`` builds from
 the frozen RTL, and checked the revision with ``signoff run signoff/atu_slice_eco.toml
 --only frozen,equiv,slack,electrical,routing --out build/eco_check/slice -j 3``::

@@ -4,7 +4,7 @@ First ECO of the top: four credits for a first add
 The credit patch (``eco/credit.patch``) marks the first add of an instruction to each bank
 at acceptance and makes the arbiter wait for four credits before it sends a marked entry.
 In the RTL that is about 80 gates and 30 flops: the marks of both beat slots (16), the last
-age (6) and the banks added so far (8). We ran the top's ECO stage (``make eco-top
+age (6) and the banks added so far (8). The top's ECO stage ran (``make eco-top
 THREADS=6``) on the routed base top, with the slice's ECO revision of run eco_slice_1 as
 its macro. It did not produce a revision that meets the ECO's limits, and no sign-off check
 was run on it.

@@ -5,13 +5,13 @@ The first attempt (run record eco_top_1) copied the changed registers' cones fro
 synthesized patched top, and because the four-credit rule fed every grant, that took in
 the request crossbar's select logic: 3,254 to 4,592 cells against the 300 an ECO may add.
 This run replaces both the patch and the way it is made. It ends with a routed revision of
-the top that adds 266 cells, moves none, and meets setup and hold in our own timing
+the top that adds 266 cells, moves none, and meets setup and hold in the project's own timing
 session on its extracted parasitics.
 
 What changed
 ------------
 
-We rewrote ``eco/credit.patch`` so that the rule needs only flops and nets that the base
+``eco/credit.patch`` was rewritten so that the rule needs only flops and nets that the base
 already has. The marks no longer sit in the lane entries. Each beat slot keeps one flag per
 slice (``first_left``) from the cycle it takes a beat until it sends to that slice, a flag
 that it holds adds (``slot_adds``), and the banks that the instruction's earlier beats
@@ -49,7 +49,7 @@ What the rule means
 The flags cover a beat's first request to each bank, not its first add. When the slots of
 a beat share one op, which every warp instruction does, the two are the same. In a beat
 with mixed ops, which the LSU contract allows (rule 6), a load or store ahead of the add
-can take the four-credit wait instead. Results never change. We compared the cycle of
+can take the four-credit wait instead. Results never change. The cycle of
 every accepted beat, printed by the testbench's verbose mode, between this RTL and a
 version that marks lanes at acceptance by the same rule, on 12 tests with 6 seeds each
 (72 runs, Verilator): all 72 logs were equal. Against the first patch, which marked the
@@ -288,7 +288,7 @@ Not checked
   banks stuck at 0 for one slice and beat slot, which the credit tests do not reach
   because they probe bank 0 only, and bit 1 of the accepted age stuck at 0. No test was
   added for them.
-* Our own timing session reads setup about 7 ps above sign-off and hold about 12 ps below
+* The project's own timing session reads setup about 7 ps above sign-off and hold about 12 ps below
   it, so the table's figures rank layouts but are not sign-off's.
 * The picture ``runs/atu_top_eco_spine.png`` shows the spine only. The age compare and the
   port-side accept stand by the request pins, 15 um or more from the south edge.

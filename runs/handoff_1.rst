@@ -1,8 +1,8 @@
 First hand-off views of both levels and their read-back
 =======================================================
 
-We built the hand-off views of the base revision (``make handoff``, commit d9f402c, 2 min
-40 s on 4 threads) from the final layouts that sign-off judged: the slice of run
+The hand-off views of the base revision were built (``make handoff``, commit d9f402c,
+2 min 40 s on 4 threads) from the final layouts that sign-off judged: the slice of run
 slice_signoff_3 (layout of dd0c508) and the top of run top_signoff_1 (layout of 32a313c).
 No layout stage ran. Each level's folder holds the merged GDS, the LEF, Liberty at the slow,
 typical and fast corners, the final netlist, SPEF for each corner and an SDC for each mode

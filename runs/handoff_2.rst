@@ -1,8 +1,8 @@
 Hand-off views of both revisions
 ================================
 
-We built the hand-off views of the base and the ECO revision with ``make handoff
-REVISIONS="base eco"`` and read each SDC back with ``make check-handoff REVISIONS="base eco"``
+The hand-off views of the base and the ECO revision were built with ``make handoff
+REVISIONS="base eco"``, and each SDC was read back with ``make check-handoff REVISIONS="base eco"``
 (commit 1e1b358). The layouts were those of the working tree, which came out byte for byte
 as the release run's (release_1): the same DEF for the base top, the ECO slice and the ECO
 top. Each folder under ``build/handoff/REVISION/LEVEL`` holds the 15 files that run record

@@ -32,7 +32,7 @@ without a borrow, on every bank. The runs take 11.7 s together in Verilator.
      - 26/30, 14/20
 
 The slice's "all" figure is exactly at its bar, so a change of the draw can put it
-under. Survivors that remain, with what we found by reasoning or simulation:
+under. Survivors that remain, with what was found by reasoning or simulation:
 
 * top 6, ``u_slice3.u_in.in_leaf[1]`` inverted: swaps leaves 0 and 2, and 1 and 3, so the
   tree adds (l2+l3)+(l0+l1); the adder is commutative, and 200,000 pairs on a model of the

@@ -76,7 +76,7 @@ read. The register file's simulation model (``tb/models/fakeregfile_128x64.sv``)
 notes every read and write in a package that the testbench enables after its first
 reset, and the testbench fails when two macros of one bank read, or two write, at the
 same edge, which one issue per cycle rules out. Each macro finds its bank from its
-instance path, which the mutated netlists keep. We first bound a checker into the
+instance path, which the mutated netlists keep. A checker was first bound into the
 macros from the testbench, but sign-off's design check refuses that
 (``fail bench/inside: ... bind fakeregfile_128x64``), so the check sits in the model,
 which a testbench may feed and read through a package.
@@ -91,7 +91,7 @@ the reset released, position 0 takes the (cleared) write valid and the held bit 
 on, one position an edge, and leaves the record at X+4. The record is only read by a
 group in stage one, and the earliest group after the release reaches the slice input
 register at X, issues at X+1 and is in stage one between X+5 and X+6. No group reads
-the held bit, and groups in flight at the reset never write. We take it as
+the held bit, and groups in flight at the reset never write. It is taken as
 unobservable at the ports. Sign-off's proof starts from zeros, where the bit is
 already clear, and did not finish in its minute.
 

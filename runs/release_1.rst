@@ -1,7 +1,7 @@
 Release 1.0: make signoff of both revisions at 84b64e0
 ======================================================
 
-We ran ``make signoff SIGNOFF_FLAGS=--record`` once in a fresh clone of commit 84b64e0, with
+This run is one ``make signoff SIGNOFF_FLAGS=--record`` once in a fresh clone of commit 84b64e0, with
 ``build/`` linked to an empty folder. It rebuilt both levels of the base from the RTL to
 GDS, made both ECO stages on those routed databases, signed off the four configurations,
 and ran the own checks on both revisions. The make call exited 0 after 6,898 s. Every
@@ -48,8 +48,8 @@ configurations in the same run, which the sign-off command refuses::
 
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-We stopped it during the top's sign-off, moved the release bars to ``make
-release-signoff`` (commit 84b64e0) and started again from an empty build folder.
+That run was stopped during the top's sign-off, the release bars were moved the release bars to ``make
+release-signoff`` (commit 84b64e0), and the run started again from an empty build folder.
 
 The top's open item in both revisions is its static IR drop::
 

@@ -1,7 +1,7 @@
 First layout of the slice
 =========================
 
-We took the slice RTL of commit 5509a5d (``WINDOW_DEPTH`` = 24) through synthesis,
+The slice RTL of commit 5509a5d (``WINDOW_DEPTH`` = 24) went through synthesis,
 placement, clock tree, routing and the final database with the project's flow
 (``make final-slice``). Synthesis gave 18,610 cells, 3,404 of them registers, with 2,541 um2
 of cells beside the eight register files. Two settings of the flow were decided on this
@@ -21,7 +21,7 @@ models, which make the synthesized netlist look 61 ns short::
    Resized 14766 instances: 1653 up, 0 up match, 0 down, 13113 VT
 
 That step also sets no dont-use list, so it brought in over 700 cells of the weak ``xp``
-sizes that the platform bars. We turned it off (``REMOVE_ABC_BUFFERS = 1``, whose
+sizes that the platform bars. It was turned off (``REMOVE_ABC_BUFFERS = 1``, whose
 removal of buffers the timing-driven placement repeats anyway) and repair setup once after
 detailed placement, on placement parasitics (``flow/atu_slice/place_repair.tcl``).
 

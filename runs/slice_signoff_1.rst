@@ -1,7 +1,7 @@
 First whole sign-off of the slice
 =================================
 
-We ran the whole sign-off of the slice (``signoff run signoff/atu_slice.toml``, 6 cores,
+The whole sign-off of the slice ran (``signoff run signoff/atu_slice.toml``, 6 cores,
 31 minutes) on the routed layout of run slice_layout_1 (RTL of commit 5509a5d). It ended
 SIGNOFF FAIL with 22 checks passed and six failed::
 

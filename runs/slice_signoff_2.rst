@@ -2,7 +2,7 @@ Second whole sign-off of the slice
 ==================================
 
 After the fixes of run slice_signoff_1 (the tie net that kept a scan port's name, the
-unread ``sreq_leaves`` bus, the arbiter checks before reset) we rebuilt the slice from
+unread ``sreq_leaves`` bus, the arbiter checks before reset) the slice was rebuilt from
 synthesis to GDS (``make final-slice views-slice``, 8 threads, 4 minutes 50 seconds) with
 the RTL of commit dd0c508 and ran the whole sign-off with ``--record`` (6 cores, about 30
 minutes). It ended SIGNOFF FAIL with 26 checks passed and mutants alone failing::

@@ -3,7 +3,7 @@ Third whole sign-off of the slice
 
 The slice's layout is that of run slice_signoff_2 (RTL of commit dd0c508, rebuilt to the
 same GDS), and the testbench now has the window stress phase and the cancelling FP pairs
-of run mutants_1. We ran the whole sign-off again (``signoff run signoff/atu_slice.toml
+of run mutants_1. The whole sign-off ran again (``signoff run signoff/atu_slice.toml
 -j 6``, 22 minutes) with the bench of commit 437886d. It ended SIGNOFF PASS, with 28
 checks passed and six not applicable (frozen, antenna, rebuilt, levels, goals, faults)::
 

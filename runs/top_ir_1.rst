@@ -2,7 +2,7 @@ Static IR drop of the top: where the drop comes from
 ====================================================
 
 The top's layout of commit 32a313c dropped 2.22% on VDD and 2.23% on VSS (15.6 mV) in
-sign-off run top_signoff_1, against the top's 1.5% share. We split that figure by place
+sign-off run top_signoff_1, against the top's 1.5% share. This record splits that figure by place
 and along its path before changing the grid.
 
 .. image:: atu_top_ir_vdd_top_signoff_1.png
@@ -37,7 +37,7 @@ Along the path
 --------------
 
 The analysis reports currents for every piece of the grid (``ir/VDD.current.csv``) but
-voltages only at instance terminals. We therefore repeated the analysis with the run's
+voltages only at instance terminals. The analysis was therefore repeated with the run's
 instance powers (``scripts/ir_what_if.tcl``) and set one layer's resistance near zero at a
 time. The base case gives exactly the sign-off figure. The parts do not add up exactly,
 because the current takes other ways once a layer is ideal.
@@ -82,7 +82,7 @@ each column, so a bump's 12 mA went down one stripe.
 Trials of the grid
 ------------------
 
-We tried grid changes on the floorplan of 32a313c with the slices' powers of the same run
+Grid changes were tried on the floorplan of 32a313c with the slices' powers of the same run
 (the top's own cells are not placed at that stage), using ``scripts/ir_what_if.tcl``.
 
 .. list-table::

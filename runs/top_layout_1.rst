@@ -1,7 +1,7 @@
 First routed top and its first two sign-off runs
 ================================================
 
-We took the top from the placement of run top_place_2 through the clock tree, routing and
+The top went from the placement of run top_place_2 through the clock tree, routing and
 the final GDS (``make final-top``, 8 threads), with slice views from the routed slice of
 run slice_signoff_2. Three things decided this run: the clock tree's balance, a clock pin
 that broke M7's width table, and what the first whole sign-off found.
@@ -74,7 +74,7 @@ after 21 minutes with these results, each traced to a cause::
   flop in column 1 launched 68 ps before a free flop of column 3 captured. Timed with the
   flow's SPEF, the same path has +61.9 ps. The buffers now carry a ``_buffer`` suffix.
 * The placement check's session stops with a vector range error when the database has
-  regions. We saw it stop with the crossbar regions present and pass with them removed,
+  regions. It was seen to stop with the crossbar regions present and pass with them removed,
   and with the boxes moved onto whole rows it still stopped. The regions only steer
   placement, so the final stage now drops them.
 * The seven worst slew pins are the ends of two-pin nets of about 210 um from the spine
@@ -100,7 +100,7 @@ from the configuration and a grid too weak for its bumps::
 
 The two low address bits of each lane are ignored by the interface, the crossings are the
 ring's toggle, reset and snapshot, and the slices' scan inputs are wired by the layout's
-scan stitching. Each now has its entry in ``signoff/atu_top.toml``. We stopped the run
+scan stitching. Each now has its entry in ``signoff/atu_top.toml``. The run was stopped
 after 38 minutes, with DRC on 31 of its 260 windows (every marker in those lay in a rule
 that stock blocks break) and mutants not started.
 
@@ -108,7 +108,7 @@ Grid
 ----
 
 Each rail's bump columns are 108 um apart, so M8 carries every slice's current up to
-54 um sideways. We tried grid changes at the floorplan, in a scratch session of the
+54 um sideways. Grid changes were tried at the floorplan, in a scratch session of the
 layout tool with the sign-off's layer resistances, the same 40 feed points (4 um squares
 on M9) and 19.35 mW in each slice (the slice's own power figure), and no power in the
 top's cells. These trial scripts are not part of the repository.

@@ -1,7 +1,7 @@
 First placement of the top
 ==========================
 
-We placed the top with its own RTL of commit 3583c6d, the slice as a hardened block with
+The top was placed with its own RTL of commit 3583c6d, the slice as a hardened block with
 views written from the slice's first routed database (run slice_layout_1), the real clock
 and 6 threads (``make place-top``). Synthesis of the top alone gave 24,187 cells with 4,582
 registers, against the 15,000 of the plan. The collector's 64 lane registers of 32 bits,

@@ -1,7 +1,7 @@
 Second placement of the top
 ===========================
 
-We placed the top again (``make place-top``, 6 threads) with the RTL of commit dd0c508,
+The top was placed again (``make place-top``, 6 threads) with the RTL of commit dd0c508,
 in which the quad tagger works from the stored beat instead of the request inputs and the
 unread ``sreq_leaves`` bus is gone, and with slice views written from the second routed
 slice (the same commit). The floorplan, pins, grid and regions are those of run

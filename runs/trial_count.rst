@@ -1,7 +1,7 @@
 First cell count and the window depth
 =====================================
 
-We synthesized the slice at the slow corner with the synthesis script of the project
+The slice was synthesized at the slow corner with the synthesis script of the project
 (three thresholds, registers kept by name), first at the planned ``WINDOW_DEPTH`` of 16
 (run trial_count_1, commit 5d43655) and then, with only the depth changed, at 24 (run
 trial_count_2). The plan expects about 22,000 cells per slice and leaves the depth to
@@ -33,7 +33,7 @@ the first count, within 10 to 24.
      - 8.9%
 
 Each window entry costs about 620 cells, so 22,000 cells would need a depth of about 29,
-outside the range that the credit loop and the architects allow. We set the depth to 24,
+outside the range that the credit loop and the architects allow. The depth is set to 24,
 the nearest within the range. The slice is then about 15% under its estimate in cells and
 5% under in cell area (2,561 against 2,700 um2). The function is neither padded nor cut,
 so the planned size of the slice is corrected to about 19,000 cells before placement.

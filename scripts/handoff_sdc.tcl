@@ -51,7 +51,7 @@ foreach line $lines {
 # The kit's clock gate has a falling arc whose condition is ENA or SE, and OpenSTA disables
 # the gate's plain arc once that condition holds, so a gate whose test enable is held at 1
 # passes no rising edge and its registers go untimed. Where a port's case analysis reaches
-# such a gate, we write the value on the port's buffer tree instead, at the highest pins
+# such a gate, the value is written on the port's buffer tree instead, at the highest pins
 # whose fan-out holds no gate, and leave the gates' test enables free.
 set clock_gates {ICG*}
 

@@ -531,6 +531,46 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+   * - release_1_1
+     - atu_slice
+     - 5d84044
+     - sign-off, SIGNOFF PASS
+     - +31.1
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,931
+   * - release_1_1
+     - atu_top
+     - 5d84044
+     - sign-off, SIGNOFF PASS
+     - +41.9
+     - 0
+     - +13.3
+     - \-
+     - 0
+     - 5,951
+   * - release_1_1
+     - atu_slice_eco
+     - 5d84044
+     - sign-off, SIGNOFF PASS
+     - +27.6
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,933
+   * - release_1_1
+     - atu_top_eco
+     - 5d84044
+     - sign-off, SIGNOFF PASS; own flat timing -15.3 ps
+     - +7.5
+     - 0
+     - +11.7
+     - \-
+     - 0
+     - 5,995
 
 Records
 -------
@@ -560,3 +600,4 @@ Records
    mutants_3
    handoff_3
    credit_mixed_1
+   release_1_1

@@ -27,41 +27,41 @@ atu_slice_eco,exceptions,2
 atu_slice_eco,hold_slack_ns,0.017576
 atu_slice_eco,period_ns,1.176
 atu_slice_eco,power_mw,19.3561
-atu_slice_eco,setup_slack_ns,0.023553
+atu_slice_eco,setup_slack_ns,0.027555
 atu_slice_eco,synth_cells,18373
 atu_slice_eco,timed_endpoints,16038
-atu_slice_eco,wire_length_um,134941
+atu_slice_eco,wire_length_um,134972
 atu_top,bench_chain_cycles_per_group,3
 atu_top,bench_lane_ops_per_cycle,8
 atu_top,bench_load_latency_cycles,6
-atu_top,cell_area_um2,6016.25
+atu_top,cell_area_um2,5950.84
 atu_top,core_area_um2,124065
 atu_top,die_area_um2,124894
 atu_top,excepted_endpoints,404
 atu_top,exceptions,6
-atu_top,hold_slack_ns,0.00848
+atu_top,hold_slack_ns,0.01327
 atu_top,max_delays_ns,1.176
 atu_top,period_ns,1.176
-atu_top,power_mw,166.611
-atu_top,setup_slack_ns,0.116237
+atu_top,power_mw,166.388
+atu_top,setup_slack_ns,0.041913
 atu_top,synth_cells,24729
 atu_top,timed_endpoints,19934
-atu_top,wire_length_um,504539
+atu_top,wire_length_um,544966
 atu_top_eco,bench_chain_cycles_per_group,3
 atu_top_eco,bench_credit_first_quad_cycles,180
 atu_top_eco,bench_credit_later_quad_cycles,177
 atu_top_eco,bench_lane_ops_per_cycle,8
 atu_top_eco,bench_load_latency_cycles,6
-atu_top_eco,cell_area_um2,6058.79
+atu_top_eco,cell_area_um2,5995.11
 atu_top_eco,core_area_um2,124065
 atu_top_eco,die_area_um2,124894
 atu_top_eco,excepted_endpoints,404
 atu_top_eco,exceptions,6
-atu_top_eco,hold_slack_ns,0.004439
+atu_top_eco,hold_slack_ns,0.011742
 atu_top_eco,max_delays_ns,1.176
 atu_top_eco,period_ns,1.176
-atu_top_eco,power_mw,166.854
-atu_top_eco,setup_slack_ns,0.029112
+atu_top_eco,power_mw,166.69
+atu_top_eco,setup_slack_ns,0.007535
 atu_top_eco,synth_cells,24836
 atu_top_eco,timed_endpoints,20082
-atu_top_eco,wire_length_um,511067
+atu_top_eco,wire_length_um,551199

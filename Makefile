@@ -94,10 +94,10 @@ OWN_CHECKS_ECO = check-scan-slice check-scan-top check-clock-slice check-clock-t
 
 SIGNOFF_CONFIGS = atu_slice atu_top atu_slice_eco atu_top_eco
 
-# Configurations with nothing open, which a release also passes through the release bars.
-# Those compare the figures with runs/signoff.csv, so they run after make signoff has
-# recorded them (SIGNOFF_FLAGS=--record), never in the same run.
-RELEASE_CONFIGS ?= atu_slice atu_slice_eco
+# Configurations with nothing open, which a release also passes through the release bars:
+# all four since release 1.1. Those compare the figures with runs/signoff.csv, so they run
+# after make signoff has recorded them (SIGNOFF_FLAGS=--record), never in the same run.
+RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
 
 .PHONY: signoff release-signoff own-checks own-checks-eco
 

@@ -131,7 +131,8 @@ $(TOP_ECO)/plan.tcl: $(TOP_ECO)/plan.sha256
 
 # The top's layout reads the ECO slice's views, and its GDS merges the ECO slice's layout
 TOP_ECO_LAYOUT_VARIABLES = $(TOP_LAYOUT_VARIABLES) SYNTH_NETLIST_FILES=$(abspath $(TOP_ECO_SYNTH)/atu_top.v) \
-	TOP_VIEWS=$(abspath $(TOP_ECO_VIEWS)) ECO_MIN_Y=15 ECO_SIDE_READERS=3 ECO_SIDE_BUFFER=BUFx2_ASAP7_75t_SL
+	TOP_VIEWS=$(abspath $(TOP_ECO_VIEWS)) ECO_MIN_Y=15 ECO_SIDE_READERS=3 ECO_SIDE_BUFFER=BUFx2_ASAP7_75t_SL \
+	ECO_TAP_COPIES=1
 
 $(TOP_ECO)/layout.sha256: STAMP_BASE = $(TOP_BUILD)/6_final.def $(TOP_RESULTS)/6_final.spef \
 	$(SLICE_ECO)/6_final.gds $(addprefix $(SLICE_ECO)/atu_slice_,slow.lib typical.lib fast.lib)

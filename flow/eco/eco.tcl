@@ -210,6 +210,7 @@ proc on_base_path {inst} {
 }
 
 set side_count 0
+set side_buffers {}
 if {[info exists ::env(ECO_SIDE_READERS)]} {
   set side_master [$db findMaster $::env(ECO_SIDE_BUFFER)]
   if {$side_master eq "NULL"} {
@@ -259,6 +260,7 @@ if {[info exists ::env(ECO_SIDE_READERS)]} {
       }
     }
     lappend added $buffer
+    lappend side_buffers $buffer
     dict set touched $name 1
     dict set touched [$side_net getName] 1
     note "side buffer eco_side_$side_count on $name for [llength $side] of its [llength $iterms] new readers"
@@ -271,6 +273,20 @@ if {[info exists ::env(ECO_SIDE_READERS)]} {
 # readers of an input net do not count, since a net such as the port's accept reaches far
 # across the spine and would pull the cell away from its source.
 proc centre {inst placed} {
+  # A side buffer is there to keep its readers' load off the base net, so it stands at that
+  # net's driver, and its own net takes the long wire.
+  if {[lsearch -exact $::side_buffers $inst] >= 0} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            lassign [$other getAvgXY] ok x y
+            return [list $x $y]
+          }
+        }
+      }
+    }
+  }
   set xs {}
   set ys {}
   set base_xs {}
@@ -325,15 +341,94 @@ proc centre {inst placed} {
     [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
 
-set placed $origin
-for {set round 0} {$round < 4} {incr round} {
-  foreach inst $added {
-    set place [centre $inst $placed]
-    if {$place ne {}} {
-      $inst setLocation {*}$place
-      $inst setPlacementStatus PLACED
-      dict set placed [$inst getName] $place
+proc place_new {} {
+  set placed $::origin
+  for {set round 0} {$round < 4} {incr round} {
+    foreach inst $::added {
+      set place [centre $inst $placed]
+      if {$place ne {}} {
+        $inst setLocation {*}$place
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] $place
+      }
     }
+  }
+}
+place_new
+
+# Taps on the base's buffered copies, where ECO_TAP_COPIES is set. The base's repair buffers
+# carry many a net across the die as a chain of copies, and a new reader on the net's first
+# copy hangs its wire on the driver of a base path: at the top, a credit flop read by a new
+# gate 40 um away got 8 fF more and made its path to a request register 61 ps slower. Each
+# new cell's input on such a net moves to the copy whose driver stands nearest to it. A copy
+# is the output of a base cell whose master is a plain buffer, so it carries the same value
+# one buffer later, which only adds delay ahead of the new cell. The new cells are then
+# placed again, toward their taps.
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set i 0} {$i < [llength $copies]} {incr i} {
+    foreach iterm [[lindex $copies $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $::origin [$inst getName]] ||
+          ![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        set copy [$out getNet]
+        if {[$out isOutputSignal] && $copy ne "NULL" && [$copy getSigType] ni {POWER GROUND CLOCK}} {
+          lappend copies $copy
+        }
+      }
+    }
+  }
+  return $copies
+}
+
+proc copy_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set taps 0
+if {[info exists ::env(ECO_TAP_COPIES)]} {
+  foreach inst $added {
+    lassign [$inst getLocation] x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set driver [copy_driver $net]
+      if {$driver eq "NULL" || ![dict exists $origin [[$driver getInst] getName]]} {
+        continue
+      }
+      set best $net
+      set best_distance {}
+      foreach copy [buffered_copies $net] {
+        lassign [[copy_driver $copy] getAvgXY] ok cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $copy
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        dict set touched [$net getName] 1
+        dict set touched [$best getName] 1
+        incr taps
+        note "tap [$inst getName]/[[$iterm getMTerm] getName] moved from [$net getName] to its copy [$best getName]"
+      }
+    }
+  }
+  note "$taps inputs of new cells moved to a buffered copy of their net"
+  if {$taps > 0} {
+    place_new
   }
 }
 foreach inst $added {

@@ -501,6 +501,16 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - \-
+   * - field_2 ECO c (eco_top_3)
+     - atu_top_eco
+     - a709f92
+     - ECO stage with taps on buffered copies, extracted; own flat timing +13.5
+     - +37.2
+     - 0
+     - +11.4
+     - \-
+     - 0
+     - \-
    * - mutants_3
      - all four
      - fb30585
@@ -601,3 +611,4 @@ Records
    handoff_3
    credit_mixed_1
    release_1_1
+   eco_top_3

@@ -581,6 +581,56 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - 5,995
+   * - release_1_1b
+     - atu_slice
+     - a709f92
+     - sign-off, SIGNOFF PASS; release bars PASS
+     - +31.1
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,931
+   * - release_1_1b
+     - atu_top
+     - a709f92
+     - sign-off, SIGNOFF PASS; release bars PASS
+     - +41.9
+     - 0
+     - +13.3
+     - \-
+     - 0
+     - 5,951
+   * - release_1_1b
+     - atu_slice_eco
+     - a709f92
+     - sign-off, SIGNOFF PASS; release bars PASS
+     - +27.6
+     - 0
+     - +17.6
+     - \-
+     - 0
+     - 2,933
+   * - release_1_1b
+     - atu_top_eco
+     - a709f92
+     - sign-off, SIGNOFF PASS; release bars PASS; own flat timing +13.5
+     - +37.2
+     - 0
+     - +11.4
+     - \-
+     - 0
+     - 5,995
+   * - handoff_4
+     - both levels, both revisions
+     - a709f92
+     - hand-off views of release 1.1 read back, 24 of 24 pass
+     - +19.0 (ECO slice, func SS)
+     - \-
+     - +15.6
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -612,3 +662,5 @@ Records
    credit_mixed_1
    release_1_1
    eco_top_3
+   release_1_1b
+   handoff_4

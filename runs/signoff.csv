@@ -57,11 +57,11 @@ atu_top_eco,core_area_um2,124065
 atu_top_eco,die_area_um2,124894
 atu_top_eco,excepted_endpoints,404
 atu_top_eco,exceptions,6
-atu_top_eco,hold_slack_ns,0.011742
+atu_top_eco,hold_slack_ns,0.011357
 atu_top_eco,max_delays_ns,1.176
 atu_top_eco,period_ns,1.176
-atu_top_eco,power_mw,166.69
-atu_top_eco,setup_slack_ns,0.007535
+atu_top_eco,power_mw,166.675
+atu_top_eco,setup_slack_ns,0.037231
 atu_top_eco,synth_cells,24836
 atu_top_eco,timed_endpoints,20082
-atu_top_eco,wire_length_um,551199
+atu_top_eco,wire_length_um,550520

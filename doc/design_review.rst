@@ -128,7 +128,8 @@ again on commit de9c64c with ``eco/credit.patch`` applied. All passed in both.
      - ``credit_marks`` in the ECO bench (a first add, the same age 64
        instructions later, and the next instruction each wait for four
        credits), ``credit_stall``, and the cell count of the routed ECO top
-       (266 added, run record eco_top_2).
+       (266 added, run record eco_top_2; 286 with the side buffers of
+       release 1.1, run release_1_1b).
      - passed in the ECO bench; the mark falls on a beat's first request to
        a bank, which can be a load or store in a beat with mixed ops
    * - R10

@@ -414,7 +414,8 @@ pattern of pairs at 11.124 um, a pair over every slice's middle, routed without 
 (layout field_1: 1.607% and 1.505%). Its worst points moved to the spine's clock buffers,
 and M5 pairs every 5.4 um brought the drop to 1.466% on VDD and 1.263% on VSS (layout
 field_2), within the 1.5% with 0.034% to spare on VDD. That margin is small, and the
-figure rests on the register file's typical-only Liberty.
+figure rests on the register file's typical-only Liberty (run record release_1_1b,
+section Drop margin).
 
 Clock trunk
 -----------
@@ -439,7 +440,7 @@ ring's publish gate four each and the return gate none, 201 in all. The count fo
 tree that the builder makes, so it changes from one layout to the next. The free flops land at the same time as the
 slices' flops because the tap trees are about as deep as the slice's own tree.
 
-.. list-table:: Final top, extracted parasitics (check-clock-top on the layout of run top_signoff_1)
+.. list-table:: Final top of release 1.1, extracted parasitics (check-clock-top in run release_1_1b; run top_signoff_1 read 253.5 to 260.9, 423.3 to 466.7 and 43.4 ps on the layout before the pin field)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -447,13 +448,13 @@ slices' flops because the tap trees are about as deep as the slice's own tree.
      - Value
      - Budget
    * - Pin to slice ``clk`` pins, SS
-     - 253.5 to 260.9 ps
+     - 267.9 to 277.6 ps
      - 300 ps
    * - Pin to every flop of both levels, SS
-     - 423.3 to 466.7 ps
+     - 438.4 to 496.8 ps
      - 595 ps
    * - Skew over every flop of both levels, SS and FF
-     - 43.4 ps and 36.9 ps
+     - 58.4 ps and 46.2 ps
      - 100 ps
 
 The first tree, without the gate taps and delay buffers, reached the top's flops at 447.8

@@ -165,8 +165,9 @@ buffers on M6 and M7 takes it down the east margin and along the spine to a
 tap for each slice column. The budget from that pin to every flop of both
 levels is 595 ps, with at most 100 ps of skew over all of them, so that the
 chip can balance the block against the trees of the neighbouring units. The
-built tree stays well inside both (check-clock-top on the layout of run
-top_signoff_1):
+built tree stays well inside both (check-clock-top in run release_1_1b, on
+the base; the ECO revision's flops reach 498.1 ps at SS and 301.2 ps at FF, with
+59.7 and 46.9 ps of skew):
 
 .. list-table:: Insertion delay from the ``clk`` pin (ps)
    :header-rows: 1
@@ -177,27 +178,27 @@ top_signoff_1):
      - TT
      - FF
    * - Pin to the slices' ``clk`` pins
-     - 253.5 to 260.9
+     - 267.9 to 277.6
      - \-
-     - 152.5 to 176.1
+     - 159.4 to 184.6
    * - Pin to every flop of both levels
-     - 423.3 to 466.7
+     - 438.4 to 496.8
      - \-
-     - 247.9 to 284.8
+     - 254.3 to 300.5
    * - Skew over every flop of both levels
-     - 43.4
+     - 58.4
      - \-
-     - 36.9
-   * - Mean arrival at the top's registers (sign-off, run top_signoff_1)
-     - 471.5
-     - 348.1
-     - 278.9
+     - 46.2
+   * - Mean arrival at the top's registers (sign-off, run release_1_1b)
+     - 477.9
+     - 351.3
+     - 280.5
 
 The chip's tree must deliver the edge to the pin that much ahead of the
 neighbouring units' flops. The Liberty model gives the same insertion as its
 clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path`` on
-``clk``), for a 20 ps slew at the pin 408 and 471 ps at SS, 301 and 354 ps at
-TT and 241 and 289 ps at FF (run handoff_1). The models are written with no
+``clk``), for a 20 ps slew at the pin 416 and 501 ps at SS, 307 and 375 ps at
+TT and 245 and 303 ps at FF (base views of run handoff_4). The models are written with no
 source latency, which belongs to the chip.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``clk``. It has a small tree of its
@@ -243,7 +244,7 @@ gate, so the SRAM clocks run during shift and memory contents are lost. Both
 resets must be held high during shift. A bit reaches ``scan_out[k]`` after as
 many ``scan_in[k]`` edges as chain k has flops:
 
-.. list-table:: Chain lengths (check-scan-top in run release_1)
+.. list-table:: Chain lengths (check-scan-top in run release_1_1b)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -253,10 +254,11 @@ many ``scan_in[k]`` edges as chain k has flops:
    * - 0 to 7, each
      - 3,954
      - 550 of the top's flops and the slice's four chains of 851
-   * - 4, ECO revision
-     - 3,991
-     - as in the base, with the credit change's 37 flops, so its output is
-       inverted against the base's
+   * - 0, 1, 4 and 5, ECO revision
+     - 3,958, 3,957, 3,981 and 3,957
+     - as in the base, with the credit change's 37 flops, each put into the
+       chain ahead of its nearest flop of the same clock; chains 1, 4 and 5
+       then have their outputs inverted against the base's
    * - 8
      - 150
      - the ring flops
@@ -278,8 +280,8 @@ block, or the analysis is run again with the real map. Each bump must land on
 the three M9 stripes of its net beneath it, which span 9.2 um across the bump
 column, because the analysis feeds all three.
 
-Each level keeps to its share of the drop in its own analysis, except the top
-as it stands:
+Each level keeps to its share of the drop in its own analysis (run
+release_1_1b):
 
 .. list-table:: Static IR drop per rail
    :header-rows: 1
@@ -290,19 +292,25 @@ as it stands:
      - Measured
    * - ``atu_slice``
      - 0.5%
-     - 0.478% (3.35 mV), run slice_signoff_3
+     - 0.478% (3.35 mV) on VDD, 0.404% on VSS, both revisions
    * - ``atu_top``
      - 1.5%
-     - 2.09% on VDD (14.7 mV) and 1.89% on VSS, run top_grid_11 and again in
-       run release_1, open (ECO revision: 2.09% and 1.90%)
+     - 1.466% on VDD (10.3 mV, at slice 5's supply) and 1.263% on VSS; ECO
+       revision 1.470% and 1.263%
 
-Sign-off put the block at 166.6 mW on its bench workload (run top_signoff_1, and
-again in run release_1; the ECO revision 166.9 mW),
-of which 154.8 mW are the eight slices at 19.35 mW each (run slice_signoff_3).
+The top's VDD figure leaves 0.24 mV, 2.3% of the drop: 2.3% more current at
+slice 5 would take it over the limit. It rests on the register file's
+typical-only Liberty and on the specification's 1.2 mW per macro (run record
+release_1_1b, section Drop margin), so a chip-level analysis with the real
+bump map and macro power should be run before the figure is relied on.
+
+Sign-off put the block at 166.39 mW on its bench workload (run release_1_1b;
+the ECO revision 166.68 mW), of which 154.8 mW are the eight slices at
+19.35 mW each.
 In a slice, 12.5 mW go to the eight register files, which are each budgeted at
 1.2 mW on top of their Liberty power. The macros' clocks are gated by their
 own enables, so an idle macro draws no clock power. The top's own cells take
-the remaining 11.8 mW, 1.8 mW of it in the clock tree.
+the remaining 11.6 mW, 1.9 mW of it in the clock tree.
 
 Load-store pipeline contract
 ============================
@@ -371,9 +379,11 @@ Both revisions keep the contract and the bounds above, so the chip needs the
 same integration for either: the same ports, pins, outline, clock entry, grid
 and bump map. Their views differ in timing and layout, and the figures in
 these notes are those of the base revision unless a table names the ECO. The
-ECO top adds 266 cells to the base's routed layout and moves none (run record
-eco_top_2). Its 37 new flops sit on existing clock leaves and in the top's
-chains, so chains 0 to 7 are longer in the ECO revision (see Scan). The ECO
+ECO top adds 286 cells to the base's routed layout (265 of the patch and 21
+buffers that keep new loads off base nets) and moves none (run records
+eco_top_2 and eco_top_3). Its 37 new flops sit on existing clock leaves and
+in the top's chains, so four of chains 0 to 7 are longer in the ECO revision
+(see Scan). The ECO
 slice adds 36 cells and no flop, so its chains are the base's.
 
 Estimates
@@ -393,165 +403,105 @@ Timing of the views
 Each hand-off SDC was read once into a fresh openroad session with the
 hand-off netlist, the Liberty of its cells and macros (for the top, the
 slice's hand-off Liberty) and the hand-off SPEF, with no file of the sign-off
-installation (``make check-handoff``, runs handoff_1 and handoff_3). Every
-file read without a message. The check fails on a missing view, on an SDC line
-that is not plain SDC or that the reader warns about, on a negative slack, on a
-register whose clock pin sees no rising edge and on any finding of
+installation (``make check-handoff``). The check fails on a missing view, on an
+SDC line that is not plain SDC or that the reader warns about, on a negative
+slack, on a register whose clock pin sees no rising edge and on any finding of
 ``check_setup -verbose`` (unconstrained endpoints, unclocked registers, ports
-without a delay, loops). Every register of both levels is timed in both modes:
-4,558 in the base top, 4,595 in the ECO top and 3,412 in each slice.
+without a delay, loops). On the release 1.1 layouts every file of both
+revisions read without a message, and every register of both levels is timed
+in both modes: 4,558 in the base top, 4,595 in the ECO top and 3,412 in each
+slice (run record handoff_4).
 
-.. list-table:: Worst slack, read-back (run handoff_1, the top's ``shift`` run handoff_3) and sign-off (runs slice_signoff_3 and top_signoff_1), in ps
+.. list-table:: Worst slack, read-back (run handoff_4) and sign-off (run release_1_1b), in ps
    :header-rows: 1
-   :widths: 22 10 17 17 17 17
+   :widths: 14 16 8 14 14 14 14
 
-   * - Level, mode
+   * - Revision
+     - Level, mode
      - Corner
      - Setup, read-back
      - Setup, sign-off
      - Hold, read-back
      - Hold, sign-off
-   * - slice, ``func``
+   * - base
+     - slice, ``func``
      - SS
      - +24.0
      - +31.1
      - +48.3
-     - +48.0
-   * - slice, ``func``
+     - +47.9
+   * - base
+     - slice, ``func``
      - FF
      - +343.3
      - +345.5
      - +17.9
      - +17.6
-   * - slice, ``shift``
+   * - base
+     - top, ``func``
      - SS
-     - +8,848.0
-     - +8,855.1
+     - +36.6
+     - +41.9
+     - +37.8
+     - +41.2
+   * - base
+     - top, ``func``
+     - FF
+     - +308.6
+     - +297.2
+     - +15.6
+     - +13.3
+   * - base
+     - top, ``shift``
+     - SS
+     - +887.4
+     - +897.6
+     - +37.8
+     - +41.2
+   * - ECO
+     - slice, ``func``
+     - SS
+     - +19.0
+     - +27.6
      - +48.3
-     - +48.0
-   * - slice, ``shift``
-     - FF
-     - +9,167.3
-     - +9,169.5
-     - +17.9
-     - +17.6
-   * - top, ``func``
+     - +47.9
+   * - ECO
+     - top, ``func``
      - SS
-     - +130.3
-     - +116.7
-     - +24.7
-     - +25.2
-   * - top, ``func``
+     - +32.6
+     - +37.2
+     - +39.3
+     - +41.2
+   * - ECO
+     - top, ``func``
      - FF
-     - +323.9
-     - +308.8
-     - +8.6
-     - +7.7
-   * - top, ``shift``
-     - SS
-     - +840.6
-     - +846.2
-     - +24.8
-     - +25.2
-   * - top, ``shift``
-     - FF
-     - +1,009.6
-     - +1,012.3
-     - +9.3
-     - +7.7
+     - +296.5
+     - +293.2
+     - +15.6
+     - +11.4
 
-The hand-off SPEF is the layout flow's extraction, while sign-off extracts
-the layout again with its own via resistances, so the two read a path a few
-ps apart. The top's worst setup path is the same in both (``req_op[14]`` into
-``u_req_port.illegal_event``). Run handoff_1 has the typical corner too.
+Run record handoff_4 has every mode and corner. The hand-off SPEF is the layout
+flow's extraction, while sign-off extracts the layout again with its own via
+resistances, so the two read a path a few ps apart. At FF the read-back's hold
+of the top is 2.3 ps (base) and 4.2 ps (ECO) better than sign-off's: an
+integrator who times the block from these views should keep that much hold
+margin at its boundary, and take the sign-off figures as the block's.
 
 The ``shift`` files of runs handoff_1 and handoff_2 held ``scan_en`` at its
 port, and their read-back left the top's 3,289 registers behind clock gates
 and the slice's eight register files without a rising edge while it passed.
-With the test enables of the gates left free (see Hand-off views), the top's
-worst ``shift`` slack comes within 6 ps of sign-off's, and its worst hold
-equals that of ``func``, since the two modes share the clock tree and the
-hold uncertainty (run handoff_3).
-
-.. list-table:: Worst slack of the ECO revision, read-back (run handoff_2, ``shift`` run handoff_3) and sign-off (run release_1), in ps
-   :header-rows: 1
-   :widths: 22 10 17 17 17 17
-
-   * - Level, mode
-     - Corner
-     - Setup, read-back
-     - Setup, sign-off
-     - Hold, read-back
-     - Hold, sign-off
-   * - slice, ``func``
-     - SS
-     - +14.4
-     - +23.6
-     - +48.3
-     - +48.0
-   * - slice, ``func``
-     - FF
-     - +343.2
-     - +345.5
-     - +17.9
-     - +17.6
-   * - top, ``func``
-     - SS
-     - +14.0
-     - +29.1
-     - +24.8
-     - +25.3
-   * - top, ``func``
-     - FF
-     - +311.3
-     - +314.9
-     - +7.6
-     - +4.4
-   * - slice, ``shift``
-     - SS
-     - +8,838.4
-     - \-
-     - +48.3
-     - \-
-   * - slice, ``shift``
-     - FF
-     - +9,167.2
-     - \-
-     - +17.9
-     - \-
-   * - top, ``shift``
-     - SS
-     - +840.6
-     - \-
-     - +24.8
-     - \-
-   * - top, ``shift``
-     - FF
-     - +1,009.6
-     - \-
-     - +7.6
-     - \-
-
-The ECO top's worst setup lies on its request inputs, which the credit change's
-new-instruction flags read (run record eco_top_2), and its worst hold at FF is
-4.1 ps below the base's in sign-off. The record of run release_1 gives no
-``shift`` figures, so those rows have no sign-off column.
-
-The views were built again on the top's layout of commit a384ce2 (run
-clean_signoff_1), whose M9 grid differs from the one above. The read-back
-passed every file again. The top's worst func slack read +127.7 ps setup at
-SS and +9.3 ps hold at FF, against sign-off's +116.2 and +8.5 ps.
+With the test enables of the gates left free (see Hand-off views), every
+register is timed in ``shift`` as well (run handoff_3), and the check now
+fails on any untimed register.
 
 Status
 ======
 
-The block is not yet signed off. The slice passes its whole sign-off. The top
-passes every check of its whole sign-off run but static IR drop, which reads
-2.09% on VDD and 1.89% on VSS against the top's 1.5% share of the 2% per rail
-(run top_grid_11, layout of commit a384ce2). That figure assumes the regular
-bump array of the ATU specification (section Power plan), in which each rail's
-bump columns lie 108 um apart. The largest part of the drop is where the
-slices' M6 pins meet the top's M7 straps, and M7 straps of each slice's own
-over its pins met the limit in a trial (run top_grid_8) but crowded the south
-pin field. The drop should be analyzed again once the chip's bump map is
-known. This section is updated with every sign-off run.
+Release 1.1 is signed off. Run release_1_1b (commit a709f92, one ``make
+signoff`` from a clean checkout) gave SIGNOFF PASS at both levels of both
+revisions, and every own check passed on both revisions. The ECO revision
+adds 36 cells in the slice and 286 in the top, and moves none. The top's
+static drop, 1.466% on VDD and 1.263% on VSS against its 1.5% share, leaves
+little margin (see Power); it assumes the regular bump array of the ATU
+specification (section Power plan) and should be analyzed again once the
+chip's bump map is known. This section is updated with every sign-off run.

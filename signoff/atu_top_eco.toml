@@ -149,8 +149,9 @@ sources.VSS = [
   ["M9", 509.4, 198.5], ["M9", 513.0, 198.5], ["M9", 516.6, 198.5]
 ]
 
-# The revision is the base's routed layout with the patch's cells added. The base's DEF
-# holds 43,333 placed cells of the top's own, not counting taps and fill, so 1% is 433.
+# The revision is the base's routed layout with the patch's cells added. At release 1.0 the
+# base's DEF held 43,333 placed cells of the top's own, not counting taps and fill, so 1%
+# was 433. The pin field of release 1.1 brought the count to 45,299; the goal keeps 433.
 [frozen]
 start = "build/atu_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]

@@ -13,6 +13,7 @@ include flow/handoff.mk
 include flow/pictures.mk
 include flow/eco_src.mk
 include flow/eco.mk
+include flow/eco_taps.mk
 include flow/proofs.mk
 include tools/unit_bench.mk
 include tools/bench.mk

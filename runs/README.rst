@@ -631,6 +631,16 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+   * - eco_taps_1
+     - atu_top_eco
+     - ce3f251 on release_1_1b
+     - input pins of the ECO cells: 755, 17 tapped, on sign-off's extraction
+     - +56.7 (new pins)
+     - 0
+     - +6.7 (new pins, FF)
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -664,3 +674,4 @@ Records
    eco_top_3
    release_1_1b
    handoff_4
+   eco_taps_1

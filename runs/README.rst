@@ -633,11 +633,21 @@ A dash means the stage did not measure it.
      - \-
    * - eco_taps_1
      - atu_top_eco
-     - ce3f251 on release_1_1b
+     - a59294f on release_1_1b
      - input pins of the ECO cells: 755, 17 tapped, on sign-off's extraction
      - +56.7 (new pins)
      - 0
      - +6.7 (new pins, FF)
+     - \-
+     - \-
+     - \-
+   * - releases
+     - all four
+     - 84b64e0, a709f92
+     - accounts of release 1.0 (release_1) and release 1.1 (release_1_1, release_1_1b)
+     - \-
+     - \-
+     - \-
      - \-
      - \-
      - \-
@@ -675,3 +685,4 @@ Records
    release_1_1b
    handoff_4
    eco_taps_1
+   releases

@@ -3,7 +3,7 @@ ECO top: input pins of the added cells
 
 The ECO stage adds 286 cells to the routed top (265 of the plan and 21 side buffers) and
 moves 17 of their inputs onto the nearest buffered copy of their net (run record
-eco_top_3). ``make report-eco-taps`` (``flow/eco_taps.mk``, commit ce3f251) lists every
+eco_top_3). ``make report-eco-taps`` (``flow/eco_taps.mk``, commit a59294f) lists every
 input pin of those cells with its tap, the distance to the driver of the net it reads and
 the worst slack of the paths through it. It was run on release 1.1's ECO top, the layouts
 of run release_1_1b at commit a709f92.

@@ -194,3 +194,18 @@ again on commit de9c64c with ``eco/credit.patch`` applied. All passed in both.
        fixed write time keeps the writes in order.
      - store_add, 160 stores to one word at 1.000 cycle each (limit 1.5)
      - passed
+   * - P1
+     - Release 1.2 lowers power for margin under the static drop limit. At
+       release 1.1 (run release_1_1b) the sort window's 2,423 flops drew
+       2.52 mW of the slice's 19.35 mW, nearly all of it clock pin power,
+       since every entry took every edge. On the bench workload no request
+       waits in the window, so its entries never change.
+     - medium
+     - Each window entry's fields and wait count run on a clock gate enabled
+       when the entry is allocated or its wait count may change, and its
+       dependence and age rows on one enabled when any entry is allocated
+       (48 gates, each with ``scan_en`` as its test enable). The function is
+       unchanged.
+     - every testbench test, equivalence of the netlists with the RTL, scan
+       shift through every chain
+     - slice 16.19 mW (run slice_power_1)

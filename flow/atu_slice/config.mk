@@ -61,6 +61,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 
+# The sort window's 48 clock gates sit one cell deeper than the free registers. Left to
+# itself the tree builder spent 37 ps of skew on them, against the slice's 40 ps budget.
+export CTS_ARGS = -max_skew 15
+
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -102,6 +102,7 @@ module atu_slice (
   ) u_window (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_op          (in_op),
     .in_word        (in_word),

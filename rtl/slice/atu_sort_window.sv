@@ -10,6 +10,7 @@ module atu_sort_window #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   input  logic                         in_valid,
   input  logic [1:0]                   in_op,
@@ -300,8 +301,53 @@ module atu_sort_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock gates of the entries
+  // Each entry's fields and wait count run on a clock of their own, enabled
+  // when the entry is allocated or its wait count may change, and each entry's
+  // dependence row and age row on one enabled when any entry is allocated, the
+  // only cycles in which they change. An idle entry then takes no clock edge;
+  // in shift mode scan_en opens every gate.
+  logic [DEPTH-1:0]                entry_enable;
+  logic [DEPTH-1:0]                entry_clk;
+  logic [DEPTH-1:0]                row_clk;
+  logic                            row_enable;
+  logic [DEPTH-1:0][WAIT_BITS-1:0] wait_next;
+
+  always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
+      if (allocate[i]) begin
+        wait_next[i] = in_wait;
+      end else if (writer_hit[i] && entry_load[i]) begin
+        wait_next[i] = WAIT_BITS'(LOAD_WAIT);
+      end else if (writer_hit[i] && entry_leader[i]) begin
+        wait_next[i] = WAIT_BITS'(GROUP_WAIT);
+      end else if (wait_count[i] != '0) begin
+        wait_next[i] = wait_count[i] - 1'b1;
+      end else begin
+        wait_next[i] = wait_count[i];
+      end
+      entry_enable[i] = allocate[i] || (writer_hit[i] && (entry_load[i] || entry_leader[i]))
+                        || (wait_count[i] != '0);
+    end
+    row_enable = |allocate;
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    atu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entry_enable[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    atu_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (row_enable),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
       if (allocate[i]) begin
         entry_load[i]     <= in_load;
         entry_store[i]    <= in_store;
@@ -310,22 +356,14 @@ module atu_sort_window #(
         entry_data[i]     <= in_data;
         entry_tag[i]      <= in_tag;
         entry_leaf[i]     <= in_leaf_used;
-        wait_count[i]     <= in_wait;
-      end else if (writer_hit[i] && entry_load[i]) begin
-        wait_count[i] <= WAIT_BITS'(LOAD_WAIT);
-      end else if (writer_hit[i] && entry_leader[i]) begin
-        wait_count[i] <= WAIT_BITS'(GROUP_WAIT);
-      end else if (wait_count[i] != '0) begin
-        wait_count[i] <= wait_count[i] - 1'b1;
       end
+      wait_count[i] <= wait_next[i];
     end
-  end
 
-  // Dependence vectors
-  // A new entry is younger than every other, so its column is cleared in all
-  // rows as its own row is written.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+    // Dependence row
+    // A new entry is younger than every other, so its column is cleared in all
+    // rows as its own row is written.
+    always_ff @(posedge row_clk[i]) begin
       for (int j = 0; j < DEPTH; j++) begin
         if (allocate[i]) begin
           older_same[i][j] <= in_older[j];
@@ -334,15 +372,14 @@ module atu_sort_window #(
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int a = 0; a < DEPTH; a++) begin
-      for (int b = a + 1; b < DEPTH; b++) begin
+    // Age row: the pairs (i, b) with b > i
+    always_ff @(posedge row_clk[i]) begin
+      for (int b = i + 1; b < DEPTH; b++) begin
         if (allocate[b]) begin
-          age_order[pair(a, b)] <= 1'b1;
-        end else if (allocate[a]) begin
-          age_order[pair(a, b)] <= 1'b0;
+          age_order[pair(i, b)] <= 1'b1;
+        end else if (allocate[i]) begin
+          age_order[pair(i, b)] <= 1'b0;
         end
       end
     end

@@ -56,3 +56,13 @@ reason = "the layout swaps in scan flops after the floorplan and stitches four c
 
 # No [power] sources: as the specification's power plan states, the slice's grid is fed at
 # its M6 supply pins, where the top's grid drops onto it.
+
+# Release 1.2 power targets: 8% below release 1.1's 19.35 mW, and a drop on each rail that
+# keeps 10% of the slice's 0.5% share
+[[goal]]
+figure = "power_mw"
+max = 17.8
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.45

@@ -71,3 +71,13 @@ max = 300
 [[goal]]
 figure = "cells_moved"
 max = 201
+
+# Release 1.2 power targets: 8% below release 1.1's 19.35 mW, and a drop on each rail that
+# keeps 10% of the slice's 0.5% share
+[[goal]]
+figure = "power_mw"
+max = 17.8
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.45

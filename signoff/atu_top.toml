@@ -146,3 +146,13 @@ sources.VSS = [
   ["M9", 509.4, 144.5], ["M9", 513.0, 144.5], ["M9", 516.6, 144.5],
   ["M9", 509.4, 198.5], ["M9", 513.0, 198.5], ["M9", 516.6, 198.5]
 ]
+
+# Release 1.2 power targets: 8% below release 1.1's 166.39 mW, and a drop on each rail that
+# keeps 10% of the top's 1.5% share
+[[goal]]
+figure = "power_mw"
+max = 153.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.35

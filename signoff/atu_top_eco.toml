@@ -165,3 +165,13 @@ max = 300
 [[goal]]
 figure = "cells_moved"
 max = 433
+
+# Release 1.2 power targets: 8% below release 1.1's 166.39 mW, and a drop on each rail that
+# keeps 10% of the top's 1.5% share
+[[goal]]
+figure = "power_mw"
+max = 153.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.35

@@ -4,7 +4,8 @@
 # The views come from the final layouts as they stand in each level's build folder, and no
 # target here starts a layout stage. The base revision's layouts are in build/atu_slice and
 # build/atu_top, and another revision's in folders of the same layout named with its suffix
-# (build/atu_slice_eco for eco).
+# (build/atu_slice_eco for eco). Their parasitics are sign-off's own extraction of the same
+# layouts, so the hand-off follows a finished make signoff.
 
 HANDOFF         := build/handoff
 HANDOFF_CHECK   := build/handoff_check
@@ -24,6 +25,28 @@ kit-corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 level-build   = build/$(1)$(if $(filter-out base,$(2)),_$(2))
 level-results = $(call level-build,$(1),$(2))/flow/results/asap7/$(1)/base
 
+# Sign-off parasitics
+#
+# Every view, and the SPEF shipped beside it, is built from the SPEF that sign-off extracted
+# for the level's configuration at that corner (build/signoff/atu_top_eco/parasitics/FF.spef
+# for the ECO top at the fast corner). The run's report.json must record the same DEF as the
+# level's build folder. A missing sign-off file stops the hand-off with the rules below, and
+# nothing falls back to the layout flow's SPEF.
+SIGNOFF_RUNS := build/signoff
+
+signoff-config = $(1)$(if $(filter-out base,$(2)),_$(2))
+signoff-spef   = $(SIGNOFF_RUNS)/$(call signoff-config,$(1),$(2))/parasitics/$(call kit-corner,$(3)).spef
+signoff-record = $(SIGNOFF_RUNS)/$(call signoff-config,$(1),$(2))/report.json
+signoff-spefs  = $(foreach corner,$(HANDOFF_CORNERS),$(call signoff-spef,$(1),$(2),$(corner)))
+
+$(SIGNOFF_RUNS)/%.spef:
+	@echo "missing sign-off parasitics $@: the hand-off views are built from sign-off's extraction, so make signoff must finish first"
+	@exit 1
+
+$(SIGNOFF_RUNS)/%/report.json:
+	@echo "missing sign-off record $@: the hand-off needs a finished make signoff of $*"
+	@exit 1
+
 # $(call handoff-libs,LEVEL,REVISION,CORNER): Liberty of the level's cells and macros. The top
 # takes the slice's hand-off view of the same revision.
 handoff-libs = $(call kit-libs,$(call kit-corner,$(3))) \
@@ -38,17 +61,21 @@ handoff-files = $(addprefix $(HANDOFF)/$(2)/$(1)/,$(1).gds $(1).lef $(1).v \
 handoff-session = $(3) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 || \
 	{ tail -n 20 $(2); exit 1; }
 
-# Layout inputs of a level, whose hashes make its stamp. The stamp is not made from targets,
+# Layout and sign-off inputs of a level, whose hashes make its stamp. The stamp is not made from targets,
 # so that building the views never remakes a layout stage.
-handoff-inputs = $(addprefix $(call level-results,$(1),$(2))/,6_final.odb 6_final.spef 6_final.v) \
+handoff-inputs = $(addprefix $(call level-results,$(1),$(2))/,6_final.odb 6_final.v) $(call signoff-spefs,$(1),$(2)) \
 	$(call level-build,$(1),$(2))/6_final.gds $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) \
 	scripts/handoff_sdc.tcl flow/common/handoff_views.tcl \
 	$(if $(filter atu_top,$(1)),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(2)/atu_slice/atu_slice_$(corner).lib))
 
 # $(call handoff-level,LEVEL,REVISION)
 define handoff-level
-$(HANDOFF)/$(2)/$(1).sha256: $(if $(filter atu_top,$(1)),$(HANDOFF)/$(2)/atu_slice/SHA256SUMS) FORCE
+$(HANDOFF)/$(2)/$(1).sha256: $(if $(filter atu_top,$(1)),$(HANDOFF)/$(2)/atu_slice/SHA256SUMS) \
+	  $(call signoff-spefs,$(1),$(2)) $(call signoff-record,$(1),$(2)) FORCE
 	@mkdir -p $$(@D)
+	@grep -qF '"$(call level-build,$(1),$(2))/6_final.def": "'"$$$$(sha256sum < $(call level-build,$(1),$(2))/6_final.def | cut -d' ' -f1)"'"' \
+	  $(call signoff-record,$(1),$(2)) || { echo "$(1) $(2): $(call signoff-record,$(1),$(2)) was signed off on \
+	  another $(call level-build,$(1),$(2))/6_final.def, so its parasitics do not belong to this layout"; exit 1; }
 	@sha256sum $(handoff-inputs) > $$@.new || \
 	  { rm -f $$@.new; echo "$(1) $(2): the final layout in $(call level-build,$(1),$(2)) is incomplete"; exit 1; }
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$@ changed"; fi
@@ -60,16 +87,16 @@ $(HANDOFF)/$(2)/$(1)/SHA256SUMS: $(HANDOFF)/$(2)/$(1).sha256
 	  $(call handoff-session,scripts/handoff_sdc.tcl,$(HANDOFF)/$(2)/logs/$(1)_$(mode)_$(corner).sdc.log, \
 	    LEVEL=$(1) MODE=$(mode) CORNER=$(corner) REVISION=$(2) SDC_FILE=constraints/$(1)_$(mode).sdc \
 	    LIBERTY="$(call handoff-libs,$(1),$(2),$(corner))" DATABASE=$(call level-results,$(1),$(2))/6_final.odb \
-	    SPEF=$(call level-results,$(1),$(2))/6_final.spef OUTPUT=$(HANDOFF)/$(2)/$(1)/$(1)_$(mode)_$(corner).sdc); \
+	    SPEF=$(call signoff-spef,$(1),$(2),$(corner)) OUTPUT=$(HANDOFF)/$(2)/$(1)/$(1)_$(mode)_$(corner).sdc); \
 	  grep -E '^$(1) ' $(HANDOFF)/$(2)/logs/$(1)_$(mode)_$(corner).sdc.log;))
 	@$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(call handoff-session,flow/common/handoff_views.tcl,$(HANDOFF)/$(2)/logs/$(1)_$(corner).views.log, \
 	    LEVEL=$(1) CORNER=$(corner) LIBERTY="$(call handoff-libs,$(1),$(2),$(corner))" \
-	    DATABASE=$(call level-results,$(1),$(2))/6_final.odb SPEF=$(call level-results,$(1),$(2))/6_final.spef \
+	    DATABASE=$(call level-results,$(1),$(2))/6_final.odb SPEF=$(call signoff-spef,$(1),$(2),$(corner)) \
 	    SDC_FILE=$(HANDOFF)/$(2)/$(1)/$(1)_func_$(corner).sdc OUTPUT_DIR=$(HANDOFF)/$(2)/$(1));)
 	cp $(call level-build,$(1),$(2))/6_final.gds $(HANDOFF)/$(2)/$(1)/$(1).gds
 	cp $(call level-results,$(1),$(2))/6_final.v $(HANDOFF)/$(2)/$(1)/$(1).v
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(call level-results,$(1),$(2))/6_final.spef $(HANDOFF)/$(2)/$(1)/$(1)_$(corner).spef;)
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call signoff-spef,$(1),$(2),$(corner)) $(HANDOFF)/$(2)/$(1)/$(1)_$(corner).spef;)
 	cd $(HANDOFF)/$(2)/$(1) && sha256sum $(notdir $(call handoff-files,$(1),$(2))) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
 handoff: $(HANDOFF)/$(2)/$(1)/SHA256SUMS
@@ -154,3 +181,27 @@ check-handoff-fails: $(HANDOFF_CHECK)/base/atu_slice.files
 	@$(call handoff-fails,port,func,STA-0366)
 	@$(call handoff-fails,period,func,setup WNS -)
 	@$(call handoff-fails,gate,shift,[1-9][0-9]* untimed)
+
+# The hand-off must stop on sign-off files that are not there or not of this layout: once
+# with an empty sign-off folder, and once with a record whose slice DEF differs.
+HANDOFF_SOURCE_FAILS = $(HANDOFF_FAILS)/source
+
+# $(call handoff-source-fails,CASE,EXPECTED)
+handoff-source-fails = $(MAKE) --no-print-directory handoff REVISIONS=base SIGNOFF_RUNS=$(HANDOFF_SOURCE_FAILS)/$(1) \
+	> $(HANDOFF_SOURCE_FAILS)/$(1).log 2>&1 && { echo "the $(1) case passed"; exit 1; }; \
+	grep -q '$(2)' $(HANDOFF_SOURCE_FAILS)/$(1).log || { echo "the $(1) case failed for another reason"; \
+	  cat $(HANDOFF_SOURCE_FAILS)/$(1).log; exit 1; }; \
+	echo "the $(1) case fails: $$(grep -m1 '$(2)' $(HANDOFF_SOURCE_FAILS)/$(1).log)"
+
+.PHONY: check-handoff-source-fails
+
+check-handoff-source-fails: $(call signoff-spefs,atu_slice,base) $(call signoff-record,atu_slice,base)
+	rm -rf $(HANDOFF_SOURCE_FAILS)
+	mkdir -p $(HANDOFF_SOURCE_FAILS)/empty $(HANDOFF_SOURCE_FAILS)/other/atu_slice/parasitics
+	ln -s $(abspath $(call signoff-spefs,atu_slice,base)) $(HANDOFF_SOURCE_FAILS)/other/atu_slice/parasitics/
+	sed 's|"build/atu_slice/6_final.def": "[0-9a-f]*"|"build/atu_slice/6_final.def": "0000"|' \
+	  $(call signoff-record,atu_slice,base) > $(HANDOFF_SOURCE_FAILS)/other/atu_slice/report.json
+	grep -q '"build/atu_slice/6_final.def": "0000"' $(HANDOFF_SOURCE_FAILS)/other/atu_slice/report.json
+	@$(call handoff-source-fails,empty,missing sign-off parasitics)
+	@$(call handoff-source-fails,other,signed off on another build/atu_slice/6_final.def)
+

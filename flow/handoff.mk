@@ -205,3 +205,63 @@ check-handoff-source-fails: $(call signoff-spefs,atu_slice,base) $(call signoff-
 	@$(call handoff-source-fails,empty,missing sign-off parasitics)
 	@$(call handoff-source-fails,other,signed off on another build/atu_slice/6_final.def)
 
+# Read-back against sign-off
+#
+# Each read-back's worst setup and hold slack is held to the figure that sign-off wrote for
+# the same configuration, mode and corner in its report.json (hold_slack_func_FF_ns and the
+# like). A read-back more than HANDOFF_SIGNOFF_LIMIT ps better than sign-off fails, and so
+# does a figure that is missing or does not parse, on either side.
+HANDOFF_SIGNOFF_LIMIT := 0.5
+HANDOFF_READBACKS = $(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/$(revision)/$(level)_$(mode)_$(corner).txt))))
+
+# $(call handoff-signoff,READBACK,SIGNOFF,REVISIONS,LEVELS)
+handoff-signoff = $(PYTHON) scripts/handoff_signoff.py --readback $(1) --signoff $(2) --revisions $(3) \
+	--levels $(4) --modes $(HANDOFF_MODES) --limit $(HANDOFF_SIGNOFF_LIMIT) \
+	--corners $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(call kit-corner,$(corner)))
+
+.PHONY: check-handoff-signoff check-handoff-signoff-fails
+
+check-handoff-signoff: $(HANDOFF_READBACKS) $(foreach revision,$(REVISIONS),$(foreach level,$(HANDOFF_LEVELS), \
+	  $(call signoff-record,$(level),$(revision))))
+	$(call handoff-signoff,$(HANDOFF_CHECK),$(SIGNOFF_RUNS),$(REVISIONS),$(HANDOFF_LEVELS)) \
+	  --table $(HANDOFF_CHECK)/signoff.tsv
+
+# Copies of the base slice's figures that must fail: sign-off's func hold at FF 2 ps lower,
+# its shift setup at TT left out, and a read-back whose hold figure does not parse. The
+# unchanged copy must pass first, so that each case fails for its own change.
+HANDOFF_SIGNOFF_FAILS = $(HANDOFF_FAILS)/signoff
+
+# $(call handoff-signoff-case,CASE): a fresh copy of the read-back and of sign-off's record
+handoff-signoff-case = rm -rf $(HANDOFF_SIGNOFF_FAILS)/$(1) && \
+	mkdir -p $(HANDOFF_SIGNOFF_FAILS)/$(1)/readback/base $(HANDOFF_SIGNOFF_FAILS)/$(1)/signoff/atu_slice && \
+	cp $(HANDOFF_CHECK)/base/atu_slice_*.txt $(HANDOFF_SIGNOFF_FAILS)/$(1)/readback/base/ && \
+	cp $(call signoff-record,atu_slice,base) $(HANDOFF_SIGNOFF_FAILS)/$(1)/signoff/atu_slice/
+
+# Python around one change to the figures of a copied report.json
+json-edit  = import json, sys; record = json.load(open(sys.argv[1])); figures = record['figures'];
+json-write = json.dump(record, open(sys.argv[1], 'w'), indent=1)
+
+# $(call handoff-signoff-fails,CASE,EXPECTED)
+handoff-signoff-fails = $(call handoff-signoff,$(HANDOFF_SIGNOFF_FAILS)/$(1)/readback,$(HANDOFF_SIGNOFF_FAILS)/$(1)/signoff,base,atu_slice) \
+	> $(HANDOFF_SIGNOFF_FAILS)/$(1).log 2>&1 && { echo "the $(1) case passed"; exit 1; }; \
+	grep -q '$(2)' $(HANDOFF_SIGNOFF_FAILS)/$(1).log || { echo "the $(1) case failed for another reason"; \
+	  cat $(HANDOFF_SIGNOFF_FAILS)/$(1).log; exit 1; }; \
+	echo "the $(1) case fails: $$(grep -m1 '$(2)' $(HANDOFF_SIGNOFF_FAILS)/$(1).log)"
+
+check-handoff-signoff-fails: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(HANDOFF_CHECK)/base/atu_slice_$(mode)_$(corner).txt)) $(call signoff-record,atu_slice,base)
+	$(call handoff-signoff-case,unchanged)
+	$(call handoff-signoff,$(HANDOFF_SIGNOFF_FAILS)/unchanged/readback,$(HANDOFF_SIGNOFF_FAILS)/unchanged/signoff,base,atu_slice) \
+	  > $(HANDOFF_SIGNOFF_FAILS)/unchanged.log 2>&1 || { cat $(HANDOFF_SIGNOFF_FAILS)/unchanged.log; exit 1; }
+	$(call handoff-signoff-case,lower)
+	$(PYTHON) -c "$(json-edit) figures['hold_slack_func_FF_ns'] -= 0.002; $(json-write)" \
+	  $(HANDOFF_SIGNOFF_FAILS)/lower/signoff/atu_slice/report.json
+	$(call handoff-signoff-case,missing)
+	$(PYTHON) -c "$(json-edit) del figures['setup_slack_shift_TT_ns']; $(json-write)" \
+	  $(HANDOFF_SIGNOFF_FAILS)/missing/signoff/atu_slice/report.json
+	$(call handoff-signoff-case,unparsed)
+	sed -i 's/hold WNS \([0-9.]*\) ps/hold WNS \1ps/' $(HANDOFF_SIGNOFF_FAILS)/unparsed/readback/base/atu_slice_func_slow.txt
+	@$(call handoff-signoff-fails,lower,read-back hold [0-9.]* ps is [0-9.]* ps better than sign-off)
+	@$(call handoff-signoff-fails,missing,no setup_slack_shift_TT_ns)
+	@$(call handoff-signoff-fails,unparsed,atu_slice_func_slow.txt: no single read-back line)

@@ -21,6 +21,19 @@ revision comes from the ECO stage's ``build/atu_slice_eco`` and
 ``build/atu_top_eco`` with ``make handoff REVISIONS="base eco"`` (run
 handoff_2). The views are built outputs and are not kept in the repository.
 
+The views are timed on sign-off's own extraction of the same layout, so
+``make handoff`` follows a finished ``make signoff``. The slow, typical and fast
+views read ``SS.spef``, ``TT.spef`` and ``FF.spef`` from
+``build/signoff/CONFIG/parasitics/``, where ``CONFIG`` is the sign-off
+configuration (``atu_top_eco`` for the ECO top). The hand-off stops with a
+message naming the file when one of these or the run's ``report.json`` is
+missing, or when that record names another DEF than the level's build folder
+holds. ``make check-handoff-signoff`` then holds the worst setup and hold slack
+of every read-back to sign-off's figure of the same mode and corner, and fails
+when a read-back is more than 0.5 ps better or a figure is missing. On the
+release 1.1 layouts no read-back is more than 0.2 ps better, so the views carry
+no added margin (run handoff_5).
+
 .. list-table:: Files of one level (``LEVEL`` is ``atu_slice`` or ``atu_top``)
    :header-rows: 1
    :widths: 14 36 50
@@ -38,15 +51,16 @@ handoff_2). The views are built outputs and are not kept in the repository.
        and obstructions
    * - Liberty
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing model in ``func`` at SS, TT and FF, each written in a session
-       with only that corner loaded. The top's model is built on the slice's.
+     - Timing model in ``func`` at SS, TT and FF on sign-off's extraction,
+       each written in a session with only that corner loaded. The top's
+       model is built on the slice's.
    * - Netlist
      - ``LEVEL.v``
      - Final netlist of the layout, scan stitched
    * - SPEF
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
-     - The layout flow's extraction. ASAP7 has one set of RC rules, so the
-       three files hold the same parasitics.
+     - Sign-off's extraction, copied from its run. ASAP7 has one set of RC
+       rules, so the three files hold the same parasitics.
    * - SDC
      - ``LEVEL_MODE_CORNER.sdc``, six files
      - Constraints of ``func`` and ``shift`` at each corner, with every port
@@ -56,7 +70,7 @@ The constraints in ``constraints/`` count each port budget from the clock
 arrival at a register near the mean arrival of its clock, through a procedure
 of the sign-off installation (``at_mean_arrival``). That arrival follows the
 built tree and the corner, so the hand-off SDC is written for each corner from
-the routed layout and its SPEF (``scripts/handoff_sdc.tcl``, which names itself
+the routed layout and sign-off's SPEF (``scripts/handoff_sdc.tcl``, which names itself
 in the first line of each file). An input delay is the budget plus the
 reference register's late arrival for ``-max`` and its early arrival for
 ``-min``, and an output delay is the budget minus them. At SS the top's

@@ -651,6 +651,16 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+   * - handoff_5
+     - both levels, both revisions
+     - a709f92
+     - hand-off views of release 1.1 on sign-off's extraction, 24 of 24 within 0.5 ps of sign-off
+     - +27.6 (ECO slice, func SS)
+     - \-
+     - +11.4
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -686,3 +696,4 @@ Records
    handoff_4
    eco_taps_1
    releases
+   handoff_5

@@ -91,7 +91,7 @@ OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-top \
 	check-reset-x check-reset-x-fails check-flat-timing check-flat-timing-fails check-proofs
 
 OWN_CHECKS_ECO = check-scan-slice check-scan-top check-clock-slice check-clock-top \
-	check-vt-slice check-vt-top check-flat-timing
+	check-vt-slice check-vt-top check-flat-timing report-eco-taps
 
 SIGNOFF_CONFIGS = atu_slice atu_top atu_slice_eco atu_top_eco
 
@@ -114,7 +114,7 @@ signoff: final-slice views-slice final-top
 	done; \
 	for checks in own-checks own-checks-eco; do \
 	  $(MAKE) --no-print-directory -k $$checks > build/$$checks.log 2>&1 || status=1; \
-	  grep -E '^(atu_|SCAN |RESET X |make: \*\*\*)' build/$$checks.log; \
+	  grep -E '^(atu_|SCAN |RESET X |ECO TAPS |setup at SS|hold at FF|make: \*\*\*)' build/$$checks.log; \
 	done; \
 	test $$status -eq 0
 

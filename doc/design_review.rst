@@ -6,7 +6,8 @@ The plan was reviewed before design work by working concrete cases through
 it, and was then fixed. Rows R1 to R11 come from the first review, and rows
 C1 to C4 from a second review of the ordering and port rules. Every fix is in
 the RTL frozen at commit dd0c508, except R9's, which belongs to the credit ECO
-(``eco/credit.patch``), not yet built.
+(``eco/credit.patch``) of the ECO revision. Row P1 is the power change of release 1.2,
+made in the RTL after the freeze (commit ad2380a) for the reason it gives.
 
 The last two columns name what covers each case on the final design and how
 it came out. Test names are the testbench's (``+test=NAME``). Both whole
@@ -208,4 +209,4 @@ again on commit de9c64c with ``eco/credit.patch`` applied. All passed in both.
        unchanged.
      - every testbench test, equivalence of the netlists with the RTL, scan
        shift through every chain
-     - slice 16.19 mW (run slice_power_1)
+     - slice 16.19 mW (run record power_1)

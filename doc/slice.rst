@@ -346,6 +346,21 @@ Conflict-free traffic issues one request per cycle from the input register
 and the window stays empty, so a request's credit is back at E+1 and the
 slice takes one request per cycle without a stall.
 
+Clock gates
+-----------
+
+The window's entries hold still unless a request waits, which conflict-free
+traffic never makes one do. Each entry therefore has two clock gates of the
+kit (``ICGx1``). One clocks the entry's fields and wait count, and is enabled
+when the entry is allocated, when a writer of its word issues, or while its
+wait count is above zero. The other clocks the entry's row of dependence bits
+and its row of age bits, and is enabled when any entry is allocated, since a
+new entry clears its column in every row. ``scan_en`` drives each gate's test
+enable, so every flop shifts in ``shift``. The valid bits, the issue register
+and the credit stay on the free clock. At release 1.2 the 48 gates took the
+window's flops from 2.52 to 0.20 mW on the bench workload, and the slice from
+19.35 to 16.19 mW (run record power_1).
+
 Accumulate bypass
 =================
 

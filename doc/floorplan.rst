@@ -15,7 +15,10 @@ Slice outline
 The core is sized from the synthesized netlist at a starting utilization of 46%, counted
 over cells and macros as the specification's floorplan section does. The flow passes
 ``CORE_UTILIZATION = 46`` and ``CORE_ASPECT_RATIO = 0.714`` (height over width, 1 / 1.4),
-and the placer's utilization counts the macros too. For the first netlist:
+and the placer's utilization counts the macros too. Since release 1.2 the flow keeps that
+outline as ``DIE_AREA`` and ``CORE_AREA`` instead, because the sort window's clock gates
+grew the netlist by 11 um2, and sizing by utilization would have grown the die past its
+limit of 10,610 um2. For the first netlist:
 
 .. list-table::
    :header-rows: 1

@@ -24,10 +24,12 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY  = fake.*
 
-# Floorplan: a 1.4:1 core at 46% of cells and macros, with a thin margin for the pins
-export CORE_UTILIZATION  = 46
-export CORE_ASPECT_RATIO = 0.714
-export CORE_MARGIN       = 0.54
+# Floorplan: the outline of the RTL freeze, which a 1.4:1 core at 46% of cells and macros
+# gave, with a thin margin for the pins. It is fixed here because the window's clock gates
+# added 11 um2 of cells, and sizing by utilization then grew the die past the 10,610 um2
+# that the specification allows.
+export DIE_AREA  = 0 0 121.68 87.188
+export CORE_AREA = 0.54 0.54 121.14 86.648
 
 # The floorplan step would otherwise repair timing before placement, by wire-load models that
 # put the synthesized netlist 61 ns short, and swap most cells' thresholds for nothing. The

@@ -661,6 +661,16 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+   * - window_unit_1
+     - atu_sort_window
+     - 5094b36
+     - unit testbench: 276 of 276 pairs decided both ways, both age mutants caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -697,3 +707,4 @@ Records
    eco_taps_1
    releases
    handoff_5
+   window_unit_1

@@ -76,7 +76,8 @@ early: $(SLICE_BUILD)/3_place.def $(TOP_SYNTH)/atu_top.v
 	signoff run signoff/atu_slice.toml --early $(SLICE_BUILD)/3_place.def
 	signoff run signoff/atu_top.toml --early $(TOP_SYNTH)/atu_top.v
 
-ci: model-test signoff-function place-slice check-floorplan check-floorplan-fails equiv-slice early
+ci: model-test signoff-function place-slice check-floorplan check-floorplan-fails equiv-slice early \
+	window-unit-bench window-unit-bench-fails
 
 # Every level to GDS, then sign-off of each, slice first, and the project's own checks.
 # Sign-off's verdict is its last line. The ECO revision is built on the base, each

@@ -154,9 +154,32 @@ power_top_2
    flat timing gives +27.7 ps setup at SS and +8.9 ps hold at FF. The top's own cells draw
    11.51 mW.
 
+release_1_2a
+   A first ``make signoff`` from a clean checkout of commit 944f3bf, on power_slice_2 and
+   power_top_2 byte for byte. Every check passed at the slice but the goal on the die
+   area: sizing the core from 46% utilization made the die 121.822 x 87.29 um
+   (10,634 um2 against 10,610), since the clock gates added 11 um2 of cells, and the top,
+   whose outline follows the slice's, came out at 125,164 um2 against 124,894. The top
+   otherwise passed, with 141.01 mW and a drop of 1.24% (VDD) and 1.07% (VSS). The run
+   was stopped during the ECO top's sign-off.
+
+power_slice_3
+   The slice's outline is now fixed at the RTL freeze's 121.68 x 87.188 um (``DIE_AREA``
+   and ``CORE_AREA``), and the rest is unchanged. The placement differs, and the tree's
+   insertion rose: 229.3 to 246.7 ps at SS (skew 17.4 ps), within 250 ps by 3.3 ps, and
+   121.7 to 131.8 ps at FF (skew 10.1 ps). Sign-off (power, ir, slack, clocks,
+   electrical): 16.30 mW, drop 0.355% on both rails, setup +67.0 ps, hold +15.8 ps.
+
+power_top_3
+   The top on power_slice_3's views, back at 534.762 x 233.55 um. Its free flops meet the
+   slices at a mean of 560.2 ps, with 215 delay buffers in front of the 68 gates. The own
+   clock check gives 491.4 to 539.8 ps at SS (skew 48.4 ps) and 279.0 to 325.0 ps at FF
+   (skew 46.0 ps). Sign-off slack is +77.1 ps setup and +4.3 ps hold (ECO top +47.2 and
+   +3.3 ps), and own flat timing +54.6 and +4.5 ps (ECO top +34.4 and +3.3 ps). These are
+   the layouts of the release run (record release_1_2).
+
 The slices' power at the top is each copy's own sign-off run, which a partial run does
-not supply, so the top's power and drop of these layouts come from the release run
-(record release_1_2).
+not supply, so the top's power and drop of these layouts come from the release runs.
 
 Slack against release 1.1
 -------------------------

@@ -179,9 +179,8 @@ buffers on M6 and M7 takes it down the east margin and along the spine to a
 tap for each slice column. The budget from that pin to every flop of both
 levels is 595 ps, with at most 100 ps of skew over all of them, so that the
 chip can balance the block against the trees of the neighbouring units. The
-built tree stays well inside both (check-clock-top in run release_1_1b, on
-the base; the ECO revision's flops reach 498.1 ps at SS and 301.2 ps at FF, with
-59.7 and 46.9 ps of skew):
+built tree stays inside both (check-clock-top in run release_1_2, on the base;
+the ECO revision's figures are in run record release_1_2):
 
 .. list-table:: Insertion delay from the ``clk`` pin (ps)
    :header-rows: 1
@@ -192,27 +191,27 @@ the base; the ECO revision's flops reach 498.1 ps at SS and 301.2 ps at FF, with
      - TT
      - FF
    * - Pin to the slices' ``clk`` pins
-     - 267.9 to 277.6
+     - 264.1 to 278.9
      - \-
-     - 159.4 to 184.6
+     - 157.3 to 185.9
    * - Pin to every flop of both levels
-     - 438.4 to 496.8
+     - 491.4 to 539.8
      - \-
-     - 254.3 to 300.5
+     - 279.0 to 325.0
    * - Skew over every flop of both levels
-     - 58.4
+     - 48.4
      - \-
-     - 46.2
-   * - Mean arrival at the top's registers (sign-off, run release_1_1b)
-     - 477.9
-     - 351.3
-     - 280.5
+     - 46.0
+   * - Mean arrival at the top's registers (sign-off, run release_1_2)
+     - 538.3
+     - 392.5
+     - 310.4
 
 The chip's tree must deliver the edge to the pin that much ahead of the
 neighbouring units' flops. The Liberty model gives the same insertion as its
 clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path`` on
-``clk``), for a 20 ps slew at the pin 416 and 501 ps at SS, 307 and 375 ps at
-TT and 245 and 303 ps at FF (base views of run handoff_4). The models are written with no
+``clk``), for a 20 ps slew at the pin 470 and 544 ps at SS, 343 and 408 ps at
+TT and 270 and 330 ps at FF (base views of run handoff_6). The models are written with no
 source latency, which belongs to the chip.
 
 ``ring_clk`` (200 MHz) is asynchronous to ``clk``. It has a small tree of its
@@ -258,7 +257,7 @@ gate, so the SRAM clocks run during shift and memory contents are lost. Both
 resets must be held high during shift. A bit reaches ``scan_out[k]`` after as
 many ``scan_in[k]`` edges as chain k has flops:
 
-.. list-table:: Chain lengths (check-scan-top in run release_1_1b)
+.. list-table:: Chain lengths (check-scan-top in run release_1_2)
    :header-rows: 1
    :widths: 20 20 60
 
@@ -268,11 +267,11 @@ many ``scan_in[k]`` edges as chain k has flops:
    * - 0 to 7, each
      - 3,954
      - 550 of the top's flops and the slice's four chains of 851
-   * - 0, 1, 4 and 5, ECO revision
-     - 3,958, 3,957, 3,981 and 3,957
+   * - 0, 4 and 5, ECO revision
+     - 3,971, 3,969 and 3,959
      - as in the base, with the credit change's 37 flops, each put into the
-       chain ahead of its nearest flop of the same clock; chains 1, 4 and 5
-       then have their outputs inverted against the base's
+       chain ahead of its nearest flop of the same clock; these chains then
+       have their outputs inverted against the base's
    * - 8
      - 150
      - the ring flops
@@ -295,7 +294,7 @@ the three M9 stripes of its net beneath it, which span 9.2 um across the bump
 column, because the analysis feeds all three.
 
 Each level keeps to its share of the drop in its own analysis (run
-release_1_1b):
+release_1_2):
 
 .. list-table:: Static IR drop per rail
    :header-rows: 1
@@ -306,25 +305,27 @@ release_1_1b):
      - Measured
    * - ``atu_slice``
      - 0.5%
-     - 0.478% (3.35 mV) on VDD, 0.404% on VSS, both revisions
+     - 0.355% (2.48 mV) on VDD, 0.347% on VSS, both revisions
    * - ``atu_top``
      - 1.5%
-     - 1.466% on VDD (10.3 mV, at slice 5's supply) and 1.263% on VSS; ECO
-       revision 1.470% and 1.263%
+     - 1.241% on VDD (8.69 mV, at slice 5's supply) and 1.074% on VSS; ECO
+       revision 1.244% and 1.076%
 
-The top's VDD figure leaves 0.24 mV, 2.3% of the drop: 2.3% more current at
-slice 5 would take it over the limit. It rests on the register file's
-typical-only Liberty and on the specification's 1.2 mW per macro (run record
-release_1_1b, section Drop margin), so a chip-level analysis with the real
-bump map and macro power should be run before the figure is relied on.
+The figures rest on the register file's typical-only Liberty and on the
+specification's 1.2 mW per macro. A static drop is linear in the currents, so
+by that estimate the top stays inside its share while the register files draw
+up to about 2.3 times their Liberty power, and the slice up to about 3.3 times
+(run record release_1_2, section Drop margin). A chip-level analysis with the
+real bump map and macro power should still be run before the figures are
+relied on.
 
-Sign-off put the block at 166.39 mW on its bench workload (run release_1_1b;
-the ECO revision 166.68 mW), of which 154.8 mW are the eight slices at
-19.35 mW each.
-In a slice, 12.5 mW go to the eight register files, which are each budgeted at
-1.2 mW on top of their Liberty power. The macros' clocks are gated by their
-own enables, so an idle macro draws no clock power. The top's own cells take
-the remaining 11.6 mW, 1.9 mW of it in the clock tree.
+Sign-off put the block at 141.93 mW on its bench workload (run release_1_2;
+the ECO revision 142.20 mW), of which 130.41 mW are the eight slices at
+16.30 mW each. In a slice, 12.52 mW go to the eight register files, which are
+each budgeted at 1.2 mW on top of their Liberty power. The macros' clocks are
+gated by their own enables, and the sort window's entries by theirs, so an
+idle macro or window entry draws no clock power. The top's own cells take the
+remaining 11.53 mW, 2.1 mW of it in the clock tree.
 
 Load-store pipeline contract
 ============================
@@ -421,85 +422,54 @@ installation (``make check-handoff``). The check fails on a missing view, on an
 SDC line that is not plain SDC or that the reader warns about, on a negative
 slack, on a register whose clock pin sees no rising edge and on any finding of
 ``check_setup -verbose`` (unconstrained endpoints, unclocked registers, ports
-without a delay, loops). On the release 1.1 layouts every file of both
+without a delay, loops). On the release 1.2 layouts every file of both
 revisions read without a message, and every register of both levels is timed
-in both modes: 4,558 in the base top, 4,595 in the ECO top and 3,412 in each
-slice (run record handoff_4).
+in both modes: 4,558 in the base top and 3,412 in each slice (run record
+handoff_6).
 
-.. list-table:: Worst slack, read-back (run handoff_4) and sign-off (run release_1_1b), in ps
+Since release 1.2 the views and the shipped SPEF come from sign-off's own
+extraction, and ``make check-handoff-signoff`` holds the worst setup and hold
+slack of each read-back to sign-off's figure of the same revision, level, mode
+and corner. No read-back is more than 0.4 ps better than sign-off, against a
+limit of 0.5 ps, so an integrator who times the block from these views gets
+the block's signed-off slack:
+
+.. list-table:: Worst slack at FF, read-back (run handoff_6) and sign-off (run release_1_2), in ps
    :header-rows: 1
-   :widths: 14 16 8 14 14 14 14
+   :widths: 14 16 14 14 14 14
 
    * - Revision
-     - Level, mode
-     - Corner
+     - Level
      - Setup, read-back
      - Setup, sign-off
      - Hold, read-back
      - Hold, sign-off
    * - base
-     - slice, ``func``
-     - SS
-     - +24.0
-     - +31.1
-     - +48.3
-     - +47.9
+     - slice
+     - +335.0
+     - +335.7
+     - +15.8
+     - +15.8
    * - base
-     - slice, ``func``
-     - FF
-     - +343.3
-     - +345.5
-     - +17.9
-     - +17.6
-   * - base
-     - top, ``func``
-     - SS
-     - +36.6
-     - +41.9
-     - +37.8
-     - +41.2
-   * - base
-     - top, ``func``
-     - FF
-     - +308.6
-     - +297.2
-     - +15.6
-     - +13.3
-   * - base
-     - top, ``shift``
-     - SS
-     - +887.4
-     - +897.6
-     - +37.8
-     - +41.2
+     - top
+     - +321.2
+     - +321.2
+     - +4.3
+     - +4.3
    * - ECO
-     - slice, ``func``
-     - SS
-     - +19.0
-     - +27.6
-     - +48.3
-     - +47.9
+     - slice
+     - +334.9
+     - +335.0
+     - +15.8
+     - +15.8
    * - ECO
-     - top, ``func``
-     - SS
-     - +32.6
-     - +37.2
-     - +39.3
-     - +41.2
-   * - ECO
-     - top, ``func``
-     - FF
-     - +296.5
-     - +293.2
-     - +15.6
-     - +11.4
+     - top
+     - +306.2
+     - +306.3
+     - +3.3
+     - +3.3
 
-Run record handoff_4 has every mode and corner. The hand-off SPEF is the layout
-flow's extraction, while sign-off extracts the layout again with its own via
-resistances, so the two read a path a few ps apart. At FF the read-back's hold
-of the top is 2.3 ps (base) and 4.2 ps (ECO) better than sign-off's: an
-integrator who times the block from these views should keep that much hold
-margin at its boundary, and take the sign-off figures as the block's.
+Run record handoff_6 has every mode and corner.
 
 The ``shift`` files of runs handoff_1 and handoff_2 held ``scan_en`` at its
 port, and their read-back left the top's 3,289 registers behind clock gates
@@ -511,11 +481,13 @@ fails on any untimed register.
 Status
 ======
 
-Release 1.1 is signed off. Run release_1_1b (commit a709f92, one ``make
+Release 1.2 is signed off. Run release_1_2 (commit bd0a80b, one ``make
 signoff`` from a clean checkout) gave SIGNOFF PASS at both levels of both
-revisions, and every own check passed on both revisions. The ECO revision
-adds 36 cells in the slice and 286 in the top, and moves none. The top's
-static drop, 1.466% on VDD and 1.263% on VSS against its 1.5% share, leaves
-little margin (see Power); it assumes the regular bump array of the ATU
-specification (section Power plan) and should be analyzed again once the
-chip's bump map is known. This section is updated with every sign-off run.
+revisions, and the own checks passed on both revisions (the record-reset proof
+after a fix to its file list, run record release_1_2). The block draws
+141.93 mW (ECO 142.20 mW) on its bench workload, against 166.39 mW at release
+1.1. The ECO revision adds 20 cells in the slice and 286 in the top, and moves
+none. The top's static drop is 1.241% on VDD and 1.074% on VSS against its
+1.5% share; it assumes the regular bump array of the ATU specification
+(section Power plan) and should be analyzed again once the chip's bump map is
+known. This section is updated with every sign-off run.

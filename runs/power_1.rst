@@ -147,9 +147,8 @@ power_top_1
 power_top_2
    The tree stage of the top (``flow/atu_top/cts.tcl``) now sets the core inputs' minimum
    input delays from the register nearest the fast corner's mean before it repairs. Hold
-      repair added 1,960 buffers (2,429 at release 1.1), and sign-off (power, ir, slack,
-   electrical) gave setup
-   +84.2 ps and hold +6.5 ps at FF. The own clock check gives 456.5 to 499.7 ps at SS
+   repair added 1,960 buffers (2,429 at release 1.1), and sign-off (power, ir, slack,
+   electrical) gave setup +84.2 ps and hold +6.5 ps at FF. The own clock check gives 456.5 to 499.7 ps at SS
    (skew 43.2 ps) and 264.0 to 304.2 ps at FF (skew 40.2 ps), within 595 and 100 ps. Own
    flat timing gives +27.7 ps setup at SS and +8.9 ps hold at FF. The top's own cells draw
    11.51 mW.
@@ -181,10 +180,11 @@ power_top_3
 The slices' power at the top is each copy's own sign-off run, which a partial run does
 not supply, so the top's power and drop of these layouts come from the release runs.
 
-Slack against release 1.1
--------------------------
+Slack against release 1.1, layouts power_slice_2 and power_top_2
+----------------------------------------------------------------
 
-Slice hold at sign-off is 1.3 ps lower (+16.3 against +17.6 ps). The worst hold path is now
+On these two layouts (the release's are in run record release_1_2), slice hold at sign-off
+is 1.3 ps lower (+16.3 against +17.6 ps). The worst hold path is now
 a scan path between two window flops on different gated branches
 (``entry_data[663]`` to ``entry_data[631]``, SI, FF). The top's hold is 6.8 ps lower
 (+6.5 against +13.3 ps), on a scan path from the ring's snapshot into the request port

@@ -661,6 +661,86 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+   * - power_slice_1
+     - atu_slice
+     - ad2380a, tree defaults
+     - sign-off power, ir, slack, clocks; own clock check FAIL (skew 40.4 ps)
+     - +40.5
+     - 0
+     - +16.7
+     - \-
+     - \-
+     - \-
+   * - power_slice_2
+     - atu_slice
+     - ad2380a
+     - sign-off power, ir, slack, clocks: 16.19 mW, drop 0.35%
+     - +39.6
+     - 0
+     - +16.3
+     - \-
+     - \-
+     - \-
+   * - power_top_1
+     - atu_top
+     - d1b89ac
+     - sign-off slack FAIL (hold -10.8 ps at FF, 37 endpoints)
+     - +88.3
+     - 0
+     - -10.8
+     - \-
+     - \-
+     - \-
+   * - power_top_2
+     - atu_top
+     - 3328080
+     - sign-off power, ir, slack, electrical
+     - +84.2
+     - 0
+     - +6.5
+     - \-
+     - \-
+     - \-
+   * - release_1_2a
+     - all four
+     - 944f3bf
+     - make signoff: slice and top FAIL on the die area goal (10,634 and 125,164 um2); stopped
+     - +67.0 (slice)
+     - 0
+     - +4.3 (top)
+     - \-
+     - 0
+     - \-
+   * - power_slice_3
+     - atu_slice
+     - 6bd08a6
+     - sign-off power, ir, slack, clocks: 16.30 mW, drop 0.355%
+     - +67.0
+     - 0
+     - +15.8
+     - \-
+     - \-
+     - \-
+   * - power_top_3
+     - atu_top
+     - 6bd08a6
+     - sign-off slack; ECO top +47.2 and +3.3
+     - +77.1
+     - 0
+     - +4.3
+     - \-
+     - \-
+     - \-
+   * - release_1_2b
+     - all four
+     - 6bd08a6
+     - make signoff: three SIGNOFF PASS, the ECO top refused (its folder held files of the stopped run release_1_2a)
+     - +67.0 (slice)
+     - 0
+     - +4.3 (top)
+     - \-
+     - 0
+     - \-
    * - window_unit_1
      - atu_sort_window
      - 5094b36
@@ -668,6 +748,56 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+     - \-
+     - \-
+     - \-
+   * - release_1_2
+     - atu_slice
+     - bd0a80b
+     - sign-off, SIGNOFF PASS, 16.30 mW, drop 0.355%; release bars PASS
+     - +67.0
+     - 0
+     - +15.8
+     - \-
+     - 0
+     - 3,041
+   * - release_1_2
+     - atu_top
+     - bd0a80b
+     - sign-off, SIGNOFF PASS, 141.93 mW, drop 1.241%; release bars not reached at the stop
+     - +77.1
+     - 0
+     - +4.3
+     - \-
+     - 0
+     - 5,950
+   * - release_1_2
+     - atu_slice_eco
+     - bd0a80b
+     - sign-off, SIGNOFF PASS, 20 cells added, 0 moved; release bars not reached at the stop
+     - +64.6
+     - 0
+     - +15.8
+     - \-
+     - 0
+     - 3,042
+   * - release_1_2
+     - atu_top_eco
+     - bd0a80b
+     - sign-off, SIGNOFF PASS, 286 cells added, 0 moved, 142.20 mW, drop 1.244%; release bars not reached at the stop
+     - +47.2
+     - 0
+     - +3.3
+     - \-
+     - 0
+     - 5,994
+   * - handoff_6
+     - both levels, both revisions
+     - 392eaaf on release_1_2
+     - hand-off views of release 1.2, 24 of 24 within 0.4 ps of sign-off
+     - +47.5 (ECO top, func SS)
+     - \-
+     - +3.3
      - \-
      - \-
      - \-
@@ -708,3 +838,6 @@ Records
    releases
    handoff_5
    window_unit_1
+   power_1
+   release_1_2
+   handoff_6

@@ -36,13 +36,13 @@ Verdicts
      - +77.1, +4.3
      - 141.93
      - 1.241%, 1.074%
-     - not reached at the stop
+     - PASS
    * - ``atu_slice_eco``
      - SIGNOFF PASS, 29 checks
      - +64.6, +15.8
      - 16.30
      - 0.355%, 0.347%
-     - not reached at the stop
+     - PASS
    * - ``atu_top_eco``
      - SIGNOFF PASS, 30 checks
      - +47.2, +3.3

@@ -784,7 +784,7 @@ A dash means the stage did not measure it.
    * - release_1_2
      - atu_top_eco
      - bd0a80b
-     - sign-off, SIGNOFF PASS, 286 cells added, 0 moved, 142.20 mW, drop 1.244%; release bars not reached at the stop
+     - sign-off, SIGNOFF PASS, 286 cells added, 0 moved, 142.20 mW, drop 1.244%; release bars PASS
      - +47.2
      - 0
      - +3.3

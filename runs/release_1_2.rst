@@ -48,7 +48,7 @@ Verdicts
      - +47.2, +3.3
      - 142.20
      - 1.244%, 1.076%
-     - not reached at the stop
+     - PASS
 
 The report lines::
 
@@ -58,6 +58,13 @@ The report lines::
    SIGNOFF PASS atu_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
    figures: ... power_mw=141.93 period_ns=1.176 setup_slack_ns=0.077096 hold_slack_ns=0.004252 (atu_top)
    figures: ... power_mw=142.2 period_ns=1.176 setup_slack_ns=0.047171 hold_slack_ns=0.003313 (atu_top_eco)
+
+``make release-signoff`` (same checkout, one configuration at a time)::
+
+   SIGNOFF PASS atu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS atu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS atu_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS atu_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Targets of release 1.2
 ----------------------

@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/flat_timing.mk
+include flow/path_table.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include flow/eco_src.mk
@@ -74,9 +75,23 @@ check-floorplan-top: $(TOP_BUILD)/3_place.def
 # Constraints and taps before routing, at both levels
 early: $(SLICE_BUILD)/3_place.def $(TOP_SYNTH)/atu_top.v
 	signoff run signoff/atu_slice.toml --early $(SLICE_BUILD)/3_place.def
+	signoff run signoff/atu_slice_950.toml --early $(SLICE_BUILD)/3_place.def
 	signoff run signoff/atu_top.toml --early $(TOP_SYNTH)/atu_top.v
+	signoff run signoff/atu_top_950.toml --early $(TOP_SYNTH)/atu_top.v
 
-ci: model-test signoff-function place-slice check-floorplan check-floorplan-fails equiv-slice early \
+# The 950 MHz grade's design descriptions are written from the 850 MHz ones
+# (scripts/grade_designs.py); the committed ones must match, and a changed period must fail.
+.PHONY: check-grades check-grades-fails
+check-grades:
+	$(PYTHON) scripts/grade_designs.py --check
+
+check-grades-fails:
+	rm -rf build/check/grades && mkdir -p build/check/grades
+	cp designs/*.json build/check/grades/
+	sed -i 's/"period_ns": 1.052/"period_ns": 1.05/' build/check/grades/atu_top_950.json
+	! $(PYTHON) scripts/grade_designs.py --check --designs build/check/grades
+
+ci: model-test check-grades check-grades-fails signoff-function place-slice check-floorplan check-floorplan-fails equiv-slice early \
 	window-unit-bench window-unit-bench-fails
 
 # Every level to GDS, then sign-off of each, slice first, and the project's own checks.
@@ -94,10 +109,12 @@ OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-top \
 OWN_CHECKS_ECO = check-scan-slice check-scan-top check-clock-slice check-clock-top \
 	check-vt-slice check-vt-top check-flat-timing report-eco-taps
 
-SIGNOFF_CONFIGS = atu_slice atu_top atu_slice_eco atu_top_eco
+# Both grades of each level and revision: 850 MHz, then 950 MHz, on the same layouts
+SIGNOFF_CONFIGS = atu_slice atu_slice_950 atu_top atu_top_950 atu_slice_eco atu_slice_eco_950 \
+	atu_top_eco atu_top_eco_950
 
 # Configurations with nothing open, which a release also passes through the release bars:
-# all four since release 1.1. Those compare the figures with runs/signoff.csv, so they run
+# all four since release 1.1, and their 950 MHz grades from release 1.3. Those compare the figures with runs/signoff.csv, so they run
 # after make signoff has recorded them (SIGNOFF_FLAGS=--record), never in the same run.
 RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
 

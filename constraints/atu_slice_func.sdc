@@ -1,7 +1,12 @@
 # atu_slice in functional mode (ps, fF)
 
+# The core clock's period in ps is the speed grade's: 1176 at 850 MHz, 1052 at 950 MHz.
+# Both grades read this one file. Sign-off sets ATU_CLK_PERIOD_PS in each mode's vars, and
+# make sets it for the layout flow and the own scripts; a reader that leaves it unset stops.
+set core_period $::env(ATU_CLK_PERIOD_PS)
+
 # Core clock
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -28,7 +33,7 @@ set core [at_mean_arrival clk]
 
 # Requests from the top's crossbar register, which sits in the spine opposite the pin field.
 # Its clock to output (about 60 ps), two buffers and 25 um of wire, plus up to 60 ps of clock
-# offset between the levels, fit in 350 ps (30% of the period).
+# offset between the levels, fit in 350 ps (30% of the period at 850 MHz, 33% at 950 MHz).
 set_input_delay {*}$core -max 350 [get_ports sreq_*]
 set_input_delay {*}$core -min 0 [get_ports sreq_*]
 

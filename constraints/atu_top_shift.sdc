@@ -1,5 +1,10 @@
 # atu_top in scan shift mode (ps, fF)
 
+# The core clock's period in ps is the speed grade's: 1176 at 850 MHz, 1052 at 950 MHz.
+# Both grades read this one file. Sign-off sets ATU_CLK_PERIOD_PS in each mode's vars, and
+# make sets it for the layout flow and the own scripts; a reader that leaves it unset stops.
+set core_period $::env(ATU_CLK_PERIOD_PS)
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -59,6 +64,6 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 # The functional crossings from clk to ring_clk stay asynchronous in shift, since the two
 # clocks come from separate tester pins and no chain crosses. They keep the bound of one
 # core period, and hold between the clocks has no meaning.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold is not checked across the asynchronous crossings bounded above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -5,6 +5,11 @@
 
 include tools/tools.mk
 
+# The core clock's period in ps that the constraints read. The layouts are built for the
+# faster grade, 950 MHz, and the 850 MHz grade (1176) signs off on the same layouts; the
+# views, hand-off and flat timing set it for each grade themselves.
+export ATU_CLK_PERIOD_PS ?= 1052
+
 SLICE_BUILD   := build/atu_slice
 SLICE_SYNTH   := $(SLICE_BUILD)/synth
 SLICE_LAYOUT  := $(SLICE_BUILD)/flow

@@ -1,5 +1,5 @@
-# Sign-off of the slice's ECO revision: the signed-zero patch made on the routed base
-include = "signoff/atu_slice.limits.toml"
+# Sign-off of the slice's ECO revision at 850 MHz: the signed-zero patch made on the routed base
+include = ["signoff/atu_slice.limits.toml", "signoff/common/atu_slice.toml"]
 design = "designs/atu_slice_eco.json"
 
 [files]
@@ -7,55 +7,16 @@ synth = "build/atu_slice_eco/synth/atu_slice.v"
 def = "build/atu_slice_eco/6_final.def"
 gds = "build/atu_slice_eco/6_final.gds"
 
-# Port budgets: the top's share of each boundary path, as "Constraints" derives them
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "sreq_*"
-input_ns = [0.0, 0.35]
-
-[[timing.port]]
-name = "rst_n"
-input_ns = [0.0, 0.59]
-
-[[timing.port]]
-name = "sret_*"
-output_ns = [0.0, 0.35]
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.0, 0.35]
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [0.0, 0.35]
-
-# The register file's LEF is the run-time copy whose supply rails stay clear of its pins
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "build/kit/fakeregfile_128x64.lef"
-lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["tb/models/fakeregfile_128x64.sv"]
-
+# The core clock's period is the grade's; both grades read the same constraints
 [[mode]]
 name = "func"
 sdc = ["constraints/atu_slice_func.sdc"]
+vars = { ATU_CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/atu_slice_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps in scan flops after the floorplan and stitches four chains by place; the RTL has the scan ports, with scan_out tied low"
-
-# No [power] sources: as the specification's power plan states, the slice's grid is fed at
-# its M6 supply pins, where the top's grid drops onto it.
+vars = { ATU_CLK_PERIOD_PS = "1176" }
 
 # The revision is the base's routed layout with the patch's cells added. The base's DEF
 # holds 20,182 placed cells, not counting taps and fill, so 1% is 201.

@@ -801,6 +801,46 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+   * - timing_950_1
+     - atu_slice
+     - 017def2 on release_1_2
+     - sign-off timing only, at 1.052 ns (950 MHz) on release 1.2's layout
+     - -57.0
+     - \-
+     - +15.8
+     - \-
+     - \-
+     - \-
+   * - timing_950_1
+     - atu_slice_eco
+     - 017def2 on release_1_2
+     - sign-off timing only, at 1.052 ns (950 MHz) on release 1.2's layout
+     - -59.4
+     - \-
+     - +15.8
+     - \-
+     - \-
+     - \-
+   * - timing_950_1
+     - atu_top
+     - 017def2 on release_1_2
+     - sign-off timing only, at 1.052 ns (950 MHz) on release 1.2's layout
+     - -46.9
+     - \-
+     - +4.3
+     - \-
+     - \-
+     - \-
+   * - timing_950_1
+     - atu_top_eco
+     - 017def2 on release_1_2
+     - sign-off timing only, at 1.052 ns (950 MHz) on release 1.2's layout
+     - -76.8
+     - \-
+     - +3.3
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -841,3 +881,4 @@ Records
    power_1
    release_1_2
    handoff_6
+   timing_950_1

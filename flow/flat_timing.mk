@@ -35,20 +35,29 @@ flat-timing = rm -f $(1)/$(2)_$(3).rpt $(1)/$(2)_$(3).log; \
 	status=$$?; grep -E '^(atu_top flat|Error|\[ERROR)' $(1)/$(2)_$(3).log || tail -n 20 $(1)/$(2)_$(3).log; \
 	test $$status -eq 0 && { test -f $(1)/$(2)_$(3).rpt && \
 	  test $$(grep -cE '^== (Parasitic annotation|Setup|Setup paths|Hold|Hold paths)$$' $(1)/$(2)_$(3).rpt) -eq 5 || \
-	  { echo "atu_top flat $(2) $(3): a section of $(1)/$(2)_$(3).rpt is missing"; false; }; }
+	  { echo "atu_top flat $(2) $(3) at $$ATU_CLK_PERIOD_PS ps: a section of $(1)/$(2)_$(3).rpt is missing"; false; }; }
 
-check-flat-timing:
-	mkdir -p $(FLAT_TIMING)
-	@$(call flat-inputs,$(FLAT_TIMING))
-	@$(call flat-timing,$(FLAT_TIMING),func,SS); func_slow=$$?; \
-	$(call flat-timing,$(FLAT_TIMING),func,FF); func_fast=$$?; \
-	$(call flat-timing,$(FLAT_TIMING),shift,SS); shift_slow=$$?; \
-	$(call flat-timing,$(FLAT_TIMING),shift,FF); shift_fast=$$?; \
+# Both grades time the same layouts: 850 MHz (1176 ps) and 950 MHz (1052 ps), each in a
+# folder of its own
+FLAT_GRADES := 1176 1052
+
+.PHONY: $(addprefix check-flat-timing-,$(FLAT_GRADES))
+
+check-flat-timing: $(addprefix check-flat-timing-,$(FLAT_GRADES))
+
+$(addprefix check-flat-timing-,$(FLAT_GRADES)): check-flat-timing-%:
+	mkdir -p $(FLAT_TIMING)/$*
+	@$(call flat-inputs,$(FLAT_TIMING)/$*)
+	@export ATU_CLK_PERIOD_PS=$*; \
+	$(call flat-timing,$(FLAT_TIMING)/$*,func,SS); func_slow=$$?; \
+	$(call flat-timing,$(FLAT_TIMING)/$*,func,FF); func_fast=$$?; \
+	$(call flat-timing,$(FLAT_TIMING)/$*,shift,SS); shift_slow=$$?; \
+	$(call flat-timing,$(FLAT_TIMING)/$*,shift,FF); shift_fast=$$?; \
 	test $$func_slow -eq 0 -a $$func_fast -eq 0 -a $$shift_slow -eq 0 -a $$shift_fast -eq 0
 
 # A setup uncertainty of 300 ps in the functional mode at the slow corner must fail on setup.
 check-flat-timing-fails:
 	mkdir -p $(FLAT_TIMING)/fails
 	@$(call flat-inputs,$(FLAT_TIMING)/fails)
-	@! { $(call flat-timing,$(FLAT_TIMING)/fails,func,SS,SETUP_UNCERTAINTY=300); }
-	@grep -q '^atu_top flat func SS: setup WNS -' $(FLAT_TIMING)/fails/func_SS.log
+	@! { export ATU_CLK_PERIOD_PS=1176; $(call flat-timing,$(FLAT_TIMING)/fails,func,SS,SETUP_UNCERTAINTY=300); }
+	@grep -q '^atu_top flat func SS at 1176 ps: setup WNS -' $(FLAT_TIMING)/fails/func_SS.log

@@ -1,5 +1,8 @@
 # Hand-off views of both levels, one folder for each revision and level
 # (build/handoff/REVISION/LEVEL), and their read-back in a timing session of their own.
+# The 950 MHz grade is a revision of its own (950, eco_950) on the layouts of base and
+# eco, so that its constraints lie beside the 850 MHz ones and its read-back is held to the
+# 950 MHz sign-off runs (atu_slice_950, atu_top_eco_950 and the like).
 #
 # The views come from the final layouts as they stand in each level's build folder, and no
 # target here starts a layout stage. The base revision's layouts are in build/atu_slice and
@@ -22,7 +25,7 @@ TECH_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 kit-corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
 # $(call level-build,LEVEL,REVISION) and $(call level-results,LEVEL,REVISION)
-level-build   = build/$(1)$(if $(filter-out base,$(2)),_$(2))
+level-build   = build/$(1)$(if $(filter eco eco_950,$(2)),_eco)
 level-results = $(call level-build,$(1),$(2))/flow/results/asap7/$(1)/base
 
 # Sign-off parasitics
@@ -57,6 +60,9 @@ handoff-files = $(addprefix $(HANDOFF)/$(2)/$(1)/,$(1).gds $(1).lef $(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)))
 
+# $(call grade-period,REVISION): the core period in ps that the revision's constraints read
+grade-period = $(if $(filter 950 eco_950,$(1)),1052,1176)
+
 # $(call handoff-session,SCRIPT,LOG,SETTINGS): one session of the layout tool
 handoff-session = $(3) $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) $(1) > $(2) 2>&1 || \
 	{ tail -n 20 $(2); exit 1; }
@@ -86,6 +92,7 @@ $(HANDOFF)/$(2)/$(1)/SHA256SUMS: $(HANDOFF)/$(2)/$(1).sha256
 	@$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	  $(call handoff-session,scripts/handoff_sdc.tcl,$(HANDOFF)/$(2)/logs/$(1)_$(mode)_$(corner).sdc.log, \
 	    LEVEL=$(1) MODE=$(mode) CORNER=$(corner) REVISION=$(2) SDC_FILE=constraints/$(1)_$(mode).sdc \
+    ATU_CLK_PERIOD_PS=$(call grade-period,$(2)) \
 	    LIBERTY="$(call handoff-libs,$(1),$(2),$(corner))" DATABASE=$(call level-results,$(1),$(2))/6_final.odb \
 	    SPEF=$(call signoff-spef,$(1),$(2),$(corner)) OUTPUT=$(HANDOFF)/$(2)/$(1)/$(1)_$(mode)_$(corner).sdc); \
 	  grep -E '^$(1) ' $(HANDOFF)/$(2)/logs/$(1)_$(mode)_$(corner).sdc.log;))

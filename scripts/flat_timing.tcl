@@ -1,7 +1,7 @@
 # Setup and hold of atu_top with every slice timed flat from its own cells and parasitics
 
 set start [clock seconds]
-set run "atu_top flat $::env(MODE) $::env(CORNER)"
+set run "atu_top flat $::env(MODE) $::env(CORNER) at $::env(ATU_CLK_PERIOD_PS) ps"
 
 foreach library $::env(LIBERTY) {
   read_liberty $library

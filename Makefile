@@ -104,7 +104,8 @@ OWN_CHECKS = check-floorplan check-floorplan-fails check-floorplan-top \
 	check-scan-slice check-scan-slice-fails check-scan-top \
 	check-clock-slice check-clock-slice-fails check-clock-top \
 	check-vt-slice check-vt-slice-fails check-vt-top \
-	check-reset-x check-reset-x-fails check-flat-timing check-flat-timing-fails check-proofs
+	check-reset-x check-reset-x-fails check-flat-timing check-flat-timing-fails check-proofs \
+	check-gate-hold-fails
 
 OWN_CHECKS_ECO = check-scan-slice check-scan-top check-clock-slice check-clock-top \
 	check-vt-slice check-vt-top check-flat-timing report-eco-taps

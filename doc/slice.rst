@@ -361,6 +361,14 @@ and the credit stay on the free clock. At release 1.2 the 48 gates took the
 window's flops from 2.52 to 0.20 mW on the bench workload, and the slice from
 19.35 to 16.19 mW (run record power_1).
 
+The proofs on the RTL (``make check-proofs``), the record-reset proof among
+them, read each gate as held open, so that every gated register takes every
+edge. That gives the same states because no gated register would change in a
+cycle whose gate is shut, and ``make check-gate-hold`` proves this for every
+register behind the window's 48 gates, from any state and for any input
+(``tests/formal/gate_hold.sv``). It also fails if a gate clocks a register that
+the check does not name.
+
 Accumulate bypass
 =================
 

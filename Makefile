@@ -10,6 +10,7 @@ include flow/top.mk
 include flow/checks.mk
 include flow/flat_timing.mk
 include flow/path_table.mk
+include flow/vt_paths.mk
 include flow/handoff.mk
 include flow/pictures.mk
 include flow/eco_src.mk

@@ -839,6 +839,14 @@ A dash means the stage did not measure it.
      - \-
      - +3.3
      - \-
+   * - vt_share_1
+     - atu_slice
+     - a709f92 and bd0a80b (layouts read)
+     - SLVT cells 700 to 1,754, 1,073 of them from the repair after the clock tree; 23.80 uW leakage
+     - +61.9 (own session)
+     - \-
+     - \-
+     - \-
      - \-
      - \-
 
@@ -882,3 +890,4 @@ Records
    release_1_2
    handoff_6
    timing_950_1
+   vt_share_1

@@ -185,19 +185,52 @@ east half, row band (2.7 um) by row band. Both ends of every chain then lie at t
 edge, beside ``scan_in[k]`` and ``scan_out[k]``, which the pin placement puts there.
 ``SDFH`` has only an inverted output, so the shifted data alternate in polarity along a chain.
 
+Once the clock tree is built, the chains are stitched a last time by clock branch
+(``flow/atu_slice/scan_branches.tcl``, run by the tree stage before its repair). A single
+walk visits every flop, starting at the middle of the south edge. It takes the flops behind
+one clock gate, or those on the free clock, as one group, and within that group the flops
+of one leaf buffer together. Each next group, leaf and flop is the nearest one to where the
+walk stands. The walk is cut into four chains of 851 flops. Each chain starts on the net
+that the input port's buffer drove before and ends on the output port's buffer, so the
+ports keep their buffers and places, and a chain's first or last flop can lie up to 64 um
+from its port.
+
+A scan path between two gated branches sees the skew between them. The chains by place
+changed branch 1,783 times, and 1,010 of the layout's 1,467 hold buffers at 1.052 ns stood
+on those paths. The chains by branch change branch 48 times, and the layout has 345 hold
+buffers (run record slice_clock_1). Chains by branch were also tried at the first
+global placement, but the scan wires then pulled each branch's flops together and the tree
+came out a level deeper.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 21 21 21 21
 
    * - Chain
-     - Band
-     - Flops
+     - Free clock
+     - Entry fields
+     - Dependence and age rows
+     - Branch changes
    * - 0
-     - westmost quarter of the flops
      - 851
-   * - 1 to 3
-     - the following quarters, eastward
-     - 851 each
+     - 0
+     - 0
+     - 0
+   * - 1
+     - 309
+     - 542
+     - 0
+     - 10
+   * - 2
+     - 0
+     - 776
+     - 75
+     - 16
+   * - 3
+     - 0
+     - 74
+     - 777
+     - 22
 
 Placement
 =========

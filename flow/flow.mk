@@ -94,7 +94,7 @@ $(SLICE_BUILD)/3_place.def: $(SLICE_BUILD)/place.sha256
 place-slice: $(SLICE_BUILD)/3_place.def
 
 # Clock tree and the repair after it
-SLICE_CTS_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(addprefix flow/atu_slice/,cts.tcl export.tcl)
+SLICE_CTS_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(addprefix flow/atu_slice/,cts.tcl scan_branches.tcl scan_chains.tcl export.tcl)
 
 $(SLICE_BUILD)/cts.sha256: $(SLICE_BUILD)/3_place.def $(SLICE_CTS_INPUTS) FORCE
 	$(update-stamp)

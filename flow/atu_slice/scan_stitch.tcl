@@ -2,7 +2,8 @@
 #
 # The flops are cut into four bands by x, one chain each. A chain climbs the west half of
 # its band and comes down the east half, row band by row band, so both of its ends lie at
-# the south edge beside the pins.
+# the south edge beside the pins. Once the tree stands, cts.tcl stitches the chains again by
+# clock branch (scan_branches.tcl).
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 

@@ -92,6 +92,23 @@ check-clock-slice-fails:
 	mkdir -p $(CHECKS)/atu_slice
 	@! { $(call slice-clock,SS,$(SLICE_INSERTION_LIMIT),5); }
 
+# Power of the slice's clock tree and hold buffers at the typical corner, at the period of
+# each grade
+.PHONY: report-clock-power-slice
+
+report-clock-power-slice:
+	mkdir -p $(CHECKS)/atu_slice
+	@test -n "$(SLICE_CHECK_SPEF)" || { echo "no extracted layout of the slice to read"; exit 1; }
+	@for period in 1176 1052; do \
+	  log=$(CHECKS)/atu_slice/power_$$period.log; \
+	  ATU_CLK_PERIOD_PS=$$period DATABASE=$(abspath $(SLICE_CHECK_DB)) SPEF=$(abspath $(SLICE_CHECK_SPEF)) \
+	    SDC_FILE=$(abspath $(SLICE_SDC)) CORNER=TT LIBERTY="$(call kit-libs,TT) $(REGFILE_LIB)" \
+	    REPORT=$(CHECKS)/atu_slice/power_$$period.rpt \
+	    $(PNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/clock_power.tcl > $$log 2>&1 \
+	    || { tail -n 20 $$log; exit 1; }; \
+	  grep -E '^atu_' $$log; \
+	done
+
 # $(call top-clock,CORNER,VIEW)
 TOP_CHECK_SPEF = $(wildcard $(basename $(TOP_CHECK_DB)).spef)
 top-clock = $(call clock-latency,$(TOP_CHECK_DB),$(TOP_SDC),$(1),$(call kit-libs,$(1)) $(TOP_VIEWS)/atu_slice_$(2).lib, \

@@ -849,6 +849,26 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+   * - slice_clock_1
+     - atu_slice
+     - 017def2
+     - routing at 1.052 ns, chains by place, 1,467 hold buffers, insertion 197.7 to 218.2 ps at SS
+     - +13.4
+     - 0
+     - +18.7
+     - 3
+     - 0
+     - 3,085
+   * - slice_clock_1
+     - atu_slice
+     - d88e659
+     - routing at 1.052 ns, chains by clock branch, 345 hold buffers, insertion 198.4 to 217.7 ps at SS
+     - +18.0
+     - 0
+     - +18.5
+     - 1
+     - 0
+     - 3,006
 
 Records
 -------
@@ -891,3 +911,4 @@ Records
    handoff_6
    timing_950_1
    vt_share_1
+   slice_clock_1

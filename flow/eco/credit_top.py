@@ -230,7 +230,9 @@ class Patch(Planner):
 
     def flop(self, rtl, data, strength=None):
         """A new register of the patched netlist, by its name there, loading data, with a
-        stronger flop of the same kind where its output has many readers"""
+        stronger flop of the same kind where its output has many readers. Like the patch's
+        gates it is SLVT: at 1.052 ns an RVT flop's clock to output of 161 ps on the grant's
+        path into the request crossbar's registers left that path 20 ps short."""
         names = [name for name in self.new.cells if name.split("$")[0] == rtl and self.new.kind(name) == "register"]
         if len(names) != 1:
             raise SystemExit(f"register {rtl} is not once in the patched netlist")
@@ -242,9 +244,14 @@ class Patch(Planner):
         connections = {output: self.fresh(), "D": self.literal(data), clock: ("clock", self.new.clock_root(pins[clock]))}
         if strength is not None:
             master = re.sub(r"x\d+_", f"x{strength}_", master)
+        master = slvt(master)
         self.cells[name] = (master, connections)
         self.new_registers.append(name)
         return (connections[output], output == "QN")
+
+
+def slvt(master):
+    return re.sub(r"_ASAP7_75t_(R|L)$", "_ASAP7_75t_SL", master)
 
 
 def negated(signal):
@@ -445,6 +452,7 @@ def main():
     used.update(cone.scan_twin(master) for master in list(used) if master.startswith("DFFHQN"))
     used.update(master for master, _, _ in CELLS.values())
     used.update(["DFFHQNx3_ASAP7_75t_R", "SDFHx3_ASAP7_75t_R"])
+    used.update(slvt(master) for master in list(used) if master.startswith(("DFFHQN", "SDFH")))
     masters = {name: Master(cell) for name, cell in read_cells(args.lib, used).items()}
     if used - masters.keys():
         raise SystemExit(f"no Liberty for {' '.join(sorted(used - masters.keys()))}")

@@ -34,11 +34,16 @@ eco-taps = rm -f $(1)/pins_* $(1)/eco_taps.tsv $(1)/summary.txt; \
 	  --database $(TOP_ECO_RESULTS)/6_final.odb --log $(2) \
 	  --spef SS "$(call eco-taps-kind,SS)" $(call eco-taps-spef,SS) \
 	  --spef FF "$(call eco-taps-kind,FF)" $(call eco-taps-spef,FF) \
-	  --table $(1)/eco_taps.tsv --summary $(1)/summary.txt
+	  --table $(1)/eco_taps.tsv --summary $(1)/summary.txt --period $$ATU_CLK_PERIOD_PS
+
+# Both grades: 850 MHz (1176 ps) and 950 MHz (1052 ps), each in a folder of its own
+ECO_TAPS_GRADES := 1176 1052
 
 report-eco-taps:
-	mkdir -p $(ECO_TAPS)
-	@$(call eco-taps,$(ECO_TAPS),$(TOP_ECO)/eco.log)
+	@status=0; for period in $(ECO_TAPS_GRADES); do \
+	  mkdir -p $(ECO_TAPS)/$$period; \
+	  ( export ATU_CLK_PERIOD_PS=$$period; $(call eco-taps,$(ECO_TAPS)/$$period,$(TOP_ECO)/eco.log) ) || status=1; \
+	done; test $$status -eq 0
 
 # Two bad inputs must fail: a log whose first tap names a pin that its cell lacks, and a setup
 # uncertainty of 300 ps, which leaves new pins with negative setup slack at SS.
@@ -46,7 +51,7 @@ report-eco-taps-fails:
 	mkdir -p $(ECO_TAPS)/fails
 	test -f $(TOP_ECO)/eco.log
 	sed '0,/\] tap \([^ ]*\)\/[A-Z]* moved/s//] tap \1\/Z moved/' $(TOP_ECO)/eco.log > $(ECO_TAPS)/fails/eco.log
-	@! { $(call eco-taps,$(ECO_TAPS)/fails,$(ECO_TAPS)/fails/eco.log); }
+	@! { export ATU_CLK_PERIOD_PS=1176; $(call eco-taps,$(ECO_TAPS)/fails,$(ECO_TAPS)/fails/eco.log); }
 	@grep -q '^eco taps SS: tap .*/Z of the log is on no input of an added cell' $(ECO_TAPS)/fails/pins_SS.log
-	@! { $(call eco-taps,$(ECO_TAPS)/fails,$(TOP_ECO)/eco.log,SETUP_UNCERTAINTY=300); }
+	@! { export ATU_CLK_PERIOD_PS=1176; $(call eco-taps,$(ECO_TAPS)/fails,$(TOP_ECO)/eco.log,SETUP_UNCERTAINTY=300); }
 	@grep -q '^setup at SS: [0-9]* pins with negative slack$$' $(ECO_TAPS)/fails/summary.txt

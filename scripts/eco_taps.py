@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--spef", nargs=3, action="append", metavar=("CORNER", "KIND", "PATH"), default=[])
     parser.add_argument("--table", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--period", required=True, help="core period of the run in ps")
     options = parser.parse_args()
 
     setup_rows = read_run(options.setup)
@@ -68,7 +69,7 @@ def main():
         untimed = Counter(row["pin"] for row in rows if slack(row, column) is None)
         return least, negative, untimed
 
-    lines = ["ECO taps of atu_top_eco", f"database {options.database}", f"ECO log {options.log}"]
+    lines = [f"ECO taps of atu_top_eco at {options.period} ps", f"database {options.database}", f"ECO log {options.log}"]
     for corner, kind, path in options.spef:
         lines.append(f"{corner} parasitics: {kind} ({path})")
     cells = len({row["cell"] for row in rows})
@@ -86,7 +87,7 @@ def main():
             problems.append(f"{title}: {len(negative)} pins with negative slack")
 
     lines.extend(problems)
-    lines.append("ECO TAPS " + ("FAIL" if problems else "PASS"))
+    lines.append(f"ECO TAPS at {options.period} ps " + ("FAIL" if problems else "PASS"))
     with open(options.summary, "w") as file:
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))

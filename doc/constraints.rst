@@ -7,6 +7,17 @@ Each level has one SDC file for each mode, in ``constraints/``: ``atu_slice_func
 and loads in fF, the units of the ASAP7 libraries. Synthesis, the layout flow and sign-off
 all read the same files.
 
+The block ships in two speed grades from one layout per level and revision: 850 MHz
+(1,176 ps) and 950 MHz (1,052 ps), both at SS. Both grades read the same files, which take
+the core period from the variable ``ATU_CLK_PERIOD_PS``. Sign-off sets it in each mode of
+each configuration (``signoff/atu_slice.toml`` at 1176, ``signoff/atu_slice_950.toml`` at
+1052, and the same for the top and the ECO revisions), and make sets it to 1052 for
+synthesis and the layout flow, so the layouts are built for the faster grade. A reader
+that leaves it unset stops at the first line. Only two values differ between the grades:
+the period of ``clk`` in ``func`` and the bound from ``clk`` to ``ring_clk`` at the top,
+which is one core period in both modes. Every port budget, derate, driver, load and
+exception is the same in both.
+
 Clocks and modes
 ================
 
@@ -19,7 +30,7 @@ Clocks and modes
      - ``ring_clk`` (top only)
      - ``scan_en``
    * - ``func``
-     - 1,176 ps
+     - 1,176 ps (850 MHz) or 1,052 ps (950 MHz)
      - 5,000 ps
      - held at 0: every flop takes its data input and every clock gate follows its enable
    * - ``shift``
@@ -47,11 +58,12 @@ own clock: ``rst_n`` like the lane requests and ``ring_rst_n`` like the ring inp
 chains 0 to 7 are timed on ``clk`` like the lane requests, and chain 8 on ``ring_clk``.
 
 ``clk`` and ``ring_clk`` are asynchronous. Every path between them ends in a two-flop
-synchronizer or in held data that a synchronized toggle qualifies, so it is bounded by
-``set_max_delay 1176 -ignore_clock_latency`` in both directions, and hold between the two
-clocks is cut by ``set_false_path -hold``. There are no clock groups, so the bound stays
-checked. The same constraints stand in ``shift``, where the clocks come from separate
-tester pins and no scan chain crosses between them.
+synchronizer or in held data that a synchronized toggle qualifies, so it is bounded by one
+core period, ``set_max_delay 1176 -ignore_clock_latency`` at 850 MHz and 1052 at 950 MHz,
+and hold between the two clocks is cut by ``set_false_path -hold``. There are no clock
+groups, so the bound stays checked. The same constraints stand in ``shift``, where the
+clocks come from separate tester pins and no scan chain crosses between them, and the
+bound there is the grade's core period too.
 
 Slice
 =====
@@ -74,13 +86,14 @@ under 25 um of wire across the half spine (a few ps), and the clock offset betwe
 top's register and the slice's mean arrival, which the skew budgets of the specification
 bound by 30 + 40 = 70 ps. That is about 195 ps, and 350 ps (30% of the period) leaves the
 top a margin of over 150 ps. The slice then has 1,176 - 350 - 35 = 791 ps from its pin to
-its input register.
+its input register at 850 MHz, and 667 ps at 950 MHz, since the top's share is wire and
+register delay that does not shrink with the clock.
 
 The reset net is the long one. From the middle of the spine to the pin field of slice 0 or
 4 is about 200 um along the spine and 25 um across it. Buffered every 50 um on M6 and M7,
 that is about 150 ps of buffers and wire, and with the clock to output and the clock
-offset about 280 ps. The top takes half the period, and the slice keeps
-1,176 - 590 - 35 = 551 ps to fan the reset out to its own registers.
+offset about 280 ps. The top takes half the 850 MHz period, and the slice keeps
+1,176 - 590 - 35 = 551 ps to fan the reset out to its own registers, or 427 ps at 950 MHz.
 
 All minimum delays are 0. The slice repairs its own hold as if the top's register
 launched with no delay at the mean clock arrival, which also covers the clock offset

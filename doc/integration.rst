@@ -5,8 +5,10 @@ ATU integration notes
 The ATU is delivered as one hard block, ``atu_top``, which contains eight
 copies of the hardened slice ``atu_slice``. Every shader cluster places one,
 so the GPU carries 96. The outline is 534.762 x 233.55 um (124,894 um2), fixed
-at RTL freeze, and the block is timed for 850 MHz at SS (0.63 V, 100 C). The behaviour at the ports is specified in the ATU interface
-document, and the sizes, clock and power plans in the ATU specification.
+at RTL freeze, and the block is timed at SS (0.63 V, 100 C) in two speed grades from the
+same layout: 850 MHz and, from release 1.3, 950 MHz. The behaviour at the ports is
+specified in the ATU interface document, and the sizes, clock and power plans in the ATU
+specification.
 
 Hand-off views
 ==============
@@ -19,7 +21,11 @@ takes the layouts as they stand and never starts a layout stage, and
 revision comes from ``build/atu_slice`` and ``build/atu_top``. The ECO
 revision comes from the ECO stage's ``build/atu_slice_eco`` and
 ``build/atu_top_eco`` with ``make handoff REVISIONS="base eco"`` (run
-handoff_2). The views are built outputs and are not kept in the repository.
+handoff_2). The 950 MHz grade has folders of its own, ``950`` and ``eco_950``, built from the
+same layouts with ``make handoff REVISIONS="base eco 950 eco_950"``: their constraints carry
+the 1,052 ps period and crossing bound, and their read-back is held to the 950 MHz sign-off
+runs (``atu_slice_950``, ``atu_top_eco_950`` and the like). The views are built outputs and
+are not kept in the repository.
 
 The views are timed on sign-off's own extraction of the same layout, so
 ``make handoff`` follows a finished ``make signoff``. The slow, typical and fast

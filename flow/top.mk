@@ -59,7 +59,7 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.def
 # Placement: first global placement, scan stitching by place, pins, timing-driven global
 # placement, repair and legalization
 TOP_PLACE_INPUTS = $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,scan_chains.tcl scan_stitch.tcl pin_tracks.tcl \
-	export.tcl image.tcl)
+	port_buffers.tcl export.tcl image.tcl)
 
 # The floorplan's stamp counts too: pin constraints live in the database, not in the DEF.
 $(TOP_BUILD)/place.sha256: $(TOP_BUILD)/2_floorplan.def $(TOP_BUILD)/floorplan.sha256 $(TOP_PLACE_INPUTS) FORCE

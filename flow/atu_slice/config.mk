@@ -63,6 +63,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(SLICE_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 
+# Repair aims 30 ps past the setup target, so the signed-zero ECO on the quad tree's leaves
+# and the layout's spread between runs keep the slice met at 950 MHz.
+export SETUP_SLACK_MARGIN = 30
+
 # The sort window's 48 clock gates sit one cell deeper than the free registers. Left to
 # itself the tree builder spent 37 ps of skew on them, against the slice's 40 ps budget.
 export CTS_ARGS = -max_skew 15

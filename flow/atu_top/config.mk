@@ -62,6 +62,9 @@ export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL            = $(TOP_FLOW)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
+# Lane port buffers in the spine, north of their pins
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+
 # Repair margins. Between the slice rows the nets from the spine to the south port rows
 # run about 90 um with no row to buffer in, and on the first routed top seven of them,
 # repaired on global-route estimates, reached 380 to 415 ps of slew at SS after
@@ -82,6 +85,10 @@ export ATU_SDC_FILE           = $(abspath $(SDC_FILE))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+
+# Repair aims 40 ps past the setup target: the credit ECO's gates and flops join the lane
+# inputs' and the grant's paths later and cannot be repaired then.
+export SETUP_SLACK_MARGIN = 40
 
 # Final report, and the GDS with the slice's own layout. The register files have no layout
 # in the kit, so their cells stay empty.

@@ -52,6 +52,7 @@ CELLS = {
     "XNOR2_2": ("XNOR2x2_ASAP7_75t_SL", ["A", "B"], "Y"),
     "AO22": ("AO22x1_ASAP7_75t_SL", ["A1", "A2", "B1", "B2"], "Y"),
     "AO22_2": ("AO22x2_ASAP7_75t_SL", ["A1", "A2", "B1", "B2"], "Y"),
+    "AO222": ("AO222x2_ASAP7_75t_SL", ["A1", "A2", "B1", "B2", "C1", "C2"], "Y"),
     "AOI22": ("AOI22x1_ASAP7_75t_SL", ["A1", "A2", "B1", "B2"], "Y"),
     "AO21": ("AO21x2_ASAP7_75t_SL", ["A1", "A2", "B"], "Y"),
     "AOI21": ("AOI21x1_ASAP7_75t_SL", ["A1", "A2", "B"], "Y"),
@@ -328,7 +329,10 @@ def plan(patch):
             raise SystemExit(f"no net or pair of nets of the base carries age_ones[{bit}]")
 
     # Port: adds taken, slot loads and instruction starts
-    adds = patch.gate("OR2_4", patch.gate("OR4_2", *new_adds[:4]), patch.gate("OR4_2", *new_adds[4:]))
+    # The adds taken come as two halves, and the gates that load the add flags take both, so
+    # that no OR2 stands in series on the lane inputs' path (req_valid[6] ->
+    # u_arbiter.slot_adds[0] at +2.0 ps at 1.052 ns with it)
+    adds = [patch.gate("OR4_2", *new_adds[:4]), patch.gate("OR4_2", *new_adds[4:])]
     load = [patch.gate("AND2_4", slots[beat], accept) for beat in range(BEATS)]
     unload = [patch.gate("NAND2", slots[beat], accept) for beat in range(BEATS)]
     # The age compare sits beside the request inputs, with an accept of its own there, since
@@ -348,15 +352,18 @@ def plan(patch):
 
     # Arbiter: slots that hold adds, beats written last cycle with adds, and beats written
     # last cycle that go on with the instruction
-    fresh = [patch.flop(f"u_arbiter.fresh_adds[{beat}]", patch.gate("AND2", load[beat], adds)) for beat in range(BEATS)]
-    fresh_same = [patch.flop(f"u_arbiter.fresh_same[{beat}]", patch.gate("NOR2_2", unload[beat], new_instruction),
+    fresh = [patch.flop(f"u_arbiter.fresh_adds[{beat}]", patch.gate("OA21", *adds, load[beat])) for beat in range(BEATS)]
+    # One AOI21 for the NOR of unload and new_instruction: the age compare reaches these flops
+    # from the lane inputs, and the AND2 in series had left req_age[37] -> fresh_same[1] at
+    # -0.06 ps at 1.052 ns
+    fresh_same = [patch.flop(f"u_arbiter.fresh_same[{beat}]", patch.gate("AOI21", near_accept, new_age, unload[beat]),
                              strength=3)
                   for beat in range(BEATS)]
     slot_adds = []
     for beat in range(BEATS):
         data = patch.fresh()
         slot_adds.append(patch.flop(f"u_arbiter.slot_adds[{beat}]", (data, False), strength=3))
-        patch.gate("AO22", load[beat], adds, unload[beat], slot_adds[beat], out=data)
+        patch.gate("AO222", load[beat], adds[0], load[beat], adds[1], unload[beat], slot_adds[beat], out=data)
     not_reset = negated(patch.register("rst_q"))
 
     older_value = patch.q("u_arbiter.older")

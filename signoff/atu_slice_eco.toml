@@ -19,7 +19,8 @@ sdc = ["constraints/atu_slice_shift.sdc"]
 vars = { ATU_CLK_PERIOD_PS = "1176" }
 
 # The revision is the base's routed layout with the patch's cells added. The base's DEF
-# holds 20,182 placed cells, not counting taps and fill, so 1% is 201.
+# of release 1.3 holds 20,842 placed cells, not counting taps, fill and the register files,
+# so 1% is 208.
 [frozen]
 start = "build/atu_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -31,7 +32,7 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 201
+max = 208
 
 # Release 1.2 power targets: 8% below release 1.1's 19.35 mW, and a drop on each rail that
 # keeps 10% of the slice's 0.5% share

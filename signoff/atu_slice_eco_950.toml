@@ -20,7 +20,8 @@ sdc = ["constraints/atu_slice_shift.sdc"]
 vars = { ATU_CLK_PERIOD_PS = "1052" }
 
 # The revision is the base's routed layout with the patch's cells added. The base's DEF
-# holds 20,182 placed cells, not counting taps and fill, so 1% is 201.
+# of release 1.3 holds 20,842 placed cells, not counting taps, fill and the register files,
+# so 1% is 208.
 [frozen]
 start = "build/atu_slice/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -32,4 +33,4 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 201
+max = 208

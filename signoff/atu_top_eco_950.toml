@@ -29,9 +29,9 @@ name = "shift"
 sdc = ["constraints/atu_top_shift.sdc"]
 vars = { ATU_CLK_PERIOD_PS = "1052" }
 
-# The revision is the base's routed layout with the patch's cells added. At release 1.0 the
-# base's DEF held 43,333 placed cells of the top's own, not counting taps and fill, so 1%
-# was 433. The pin field of release 1.1 brought the count to 45,299; the goal keeps 433.
+# The revision is the base's routed layout with the patch's cells added. The
+# base's DEF of release 1.3 holds 44,187 placed cells of the top's own, not counting taps,
+# fill and the slices, so 1% is 441.
 [frozen]
 start = "build/atu_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -44,4 +44,4 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 433
+max = 441

@@ -869,6 +869,106 @@ A dash means the stage did not measure it.
      - 1
      - 0
      - 3,006
+   * - layout_950_1
+     - atu_slice
+     - 017def2
+     - layout at 1.052 ns, sign-off timing; 16.33 mW and 0.312% at 850 MHz
+     - +20.9
+     - \-
+     - +18.2
+     - \-
+     - \-
+     - \-
+   * - layout_950_1
+     - atu_top
+     - 017def2
+     - layout at 1.052 ns, sign-off timing
+     - +30.5
+     - \-
+     - +3.2
+     - \-
+     - \-
+     - \-
+   * - layout_950_1
+     - atu_top_eco
+     - 017def2
+     - ECO at 1.052 ns, sign-off timing
+     - -20.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - layout_950_1b
+     - atu_top_eco
+     - 7edf662
+     - ECO with the patch's flops in SLVT, sign-off timing
+     - -4.7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - layout_950_2
+     - atu_slice
+     - d88e659 and margins
+     - repair margin 30 ps, chains by clock branch; 16.37 mW and 0.408% at 850 MHz, 18.23 mW and 0.456% at 950 MHz
+     - +60.8
+     - \-
+     - +13.8
+     - \-
+     - \-
+     - \-
+   * - layout_950_2
+     - atu_top
+     - 7edf662 and margins
+     - repair margin 40 ps, sign-off timing
+     - +35.9
+     - \-
+     - +15.2
+     - \-
+     - \-
+     - \-
+   * - layout_950_2
+     - atu_top_eco
+     - 7edf662 and margins
+     - ECO, sign-off timing
+     - -38.6
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - layout_950_3
+     - atu_top
+     - 855675f
+     - lane port buffers in the spine, sign-off timing
+     - +59.3
+     - \-
+     - +4.2
+     - \-
+     - \-
+     - \-
+   * - layout_950_3
+     - atu_top_eco
+     - 855675f
+     - ECO, sign-off timing
+     - -0.06
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - layout_950_3b
+     - atu_top_eco
+     - d9c266e
+     - ECO with the patch's flag loads restructured, sign-off timing
+     - +15.1
+     - \-
+     - +4.0
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -912,3 +1012,4 @@ Records
    timing_950_1
    vt_share_1
    slice_clock_1
+   speed_grade_1

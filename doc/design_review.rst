@@ -7,7 +7,8 @@ it, and was then fixed. Rows R1 to R11 come from the first review, and rows
 C1 to C4 from a second review of the ordering and port rules. Every fix is in
 the RTL frozen at commit dd0c508, except R9's, which belongs to the credit ECO
 (``eco/credit.patch``) of the ECO revision. Row P1 is the power change of release 1.2,
-made in the RTL after the freeze (commit ad2380a) for the reason it gives.
+made in the RTL after the freeze (commit ad2380a) for the reason it gives. Rows S1 to S4
+come from the review of the 950 MHz speed grade's plan.
 
 The last two columns name what covers each case on the final design and how
 it came out. Test names are the testbench's (``+test=NAME``). Both whole
@@ -210,3 +211,35 @@ again on commit de9c64c with ``eco/credit.patch`` applied. All passed in both.
      - every testbench test, equivalence of the netlists with the RTL, scan
        shift through every chain
      - slice 16.19 mW (run record power_1)
+   * - S1
+     - The locked crossing bound of 1.052 ns binds in every mode, but constraints made from
+       the 850 MHz ones with only the period changed would keep 1,176 ps from ``clk`` to
+       ``ring_clk`` in func and shift.
+     - high
+     - Both grades read one set of SDC files, with the core period from
+       ``ATU_CLK_PERIOD_PS``, and the crossing bound is that period in both modes.
+     - sdc check of atu_top_950 and atu_top_eco_950 (run release_1_3)
+     - passed, bound 1.052 ns in func and shift
+   * - S2
+     - Both grades of the slice share one GDS and RTL, so a top that found its slices' run
+       by the GDS could count the other grade's power.
+     - high
+     - Each top configuration names its own grade's and revision's slice report.
+     - power of each top against its own cells and eight slice runs (run release_1_3)
+     - 142.66 = 11.72 + 8 x 16.37 mW, 158.95 = 13.07 + 8 x 18.23 mW
+   * - S3
+     - The ECO top had no slack budget at 950 MHz: at release 1.2's layout it missed
+       by 76.8 ps, and the ECO stage can't win slack back.
+     - high
+     - The layouts are built for 1.052 ns with repair margins and the lane port buffers in
+       the spine, and the credit patch's flops and flag loads are faster (run record
+       speed_grade_1).
+     - sign-off of atu_top_eco_950 and atu_slice_eco_950 (run release_1_3)
+     - passed, +15.1 and +60.8 ps
+   * - S4
+     - The register file's 1.2 mW is scaled to 1.35 mW at 950 MHz on top of its Liberty
+       power, a margin of about 0.07 points of the top's drop.
+     - medium
+     - Kept as locked, since the 1.2 mW stands for a real macro's array power.
+     - ir check of atu_top_950 (run release_1_3)
+     - passed, 1.390% against 1.5%

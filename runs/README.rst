@@ -969,6 +969,86 @@ A dash means the stage did not measure it.
      - \-
      - \-
      - \-
+   * - release_1_3
+     - atu_slice
+     - b8d7198
+     - sign-off, SIGNOFF PASS, 16.37 mW, drop 0.408%
+     - +184.8
+     - 0
+     - +13.8
+     - \-
+     - 0
+     - \-
+   * - release_1_3
+     - atu_slice_950
+     - b8d7198
+     - sign-off, SIGNOFF PASS, 18.23 mW, drop 0.456%
+     - +60.8
+     - 0
+     - +13.8
+     - \-
+     - 0
+     - \-
+   * - release_1_3
+     - atu_top
+     - b8d7198
+     - sign-off, SIGNOFF PASS, 142.66 mW, drop 1.247%
+     - +183.3
+     - 0
+     - +4.2
+     - \-
+     - 0
+     - \-
+   * - release_1_3
+     - atu_top_950
+     - b8d7198
+     - sign-off, SIGNOFF PASS, 158.95 mW, drop 1.390%
+     - +59.3
+     - 0
+     - +4.2
+     - \-
+     - 0
+     - \-
+   * - release_1_3
+     - atu_slice_eco
+     - b8d7198
+     - sign-off, SIGNOFF PASS, 17 cells added, 0 moved
+     - +184.8
+     - 0
+     - +13.9
+     - \-
+     - 0
+     - \-
+   * - release_1_3
+     - atu_slice_eco_950
+     - b8d7198
+     - sign-off, SIGNOFF PASS, 17 cells added, 0 moved
+     - +60.8
+     - 0
+     - +13.9
+     - \-
+     - 0
+     - \-
+   * - release_1_3
+     - atu_top_eco
+     - b8d7198
+     - sign-off, SIGNOFF PASS, 289 cells added, 0 moved, 142.95 mW
+     - +139.1
+     - 0
+     - +4.0
+     - \-
+     - 0
+     - \-
+   * - release_1_3
+     - atu_top_eco_950
+     - b8d7198
+     - sign-off, SIGNOFF PASS, 289 cells added, 0 moved, 159.26 mW
+     - +15.1
+     - 0
+     - +4.0
+     - \-
+     - 0
+     - \-
 
 Records
 -------
@@ -1013,3 +1093,4 @@ Records
    vt_share_1
    slice_clock_1
    speed_grade_1
+   release_1_3

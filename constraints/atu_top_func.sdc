@@ -60,9 +60,11 @@ set_output_delay {*}$ring -max 2000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # clk and ring_clk are asynchronous, and every crossing runs from clk to ring_clk: the
-# counter snapshot with its toggle, and the registered core reset. Each ends in a two-flop
-# synchronizer or is held data that the synchronized toggle qualifies, so its delay only
-# needs to stay within one core period, and hold between the clocks has no meaning.
+# counter snapshot with its toggle, the arm flag and the registered core reset. Each ends
+# in a two-flop synchronizer or is held data that the synchronized toggle qualifies, so
+# its delay only needs to stay within one core period, and hold between the clocks has no
+# meaning. The arm flag falls two core cycles before a core reset can clear the toggle, and
+# with both delays inside one core period it still reaches the ring side first.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Hold is not checked across the asynchronous crossings bounded above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,10 +1,13 @@
 // Register ring station and its crossings from the core.
 // Every 32 core cycles the core side loads a snapshot of the counters, the idle
 // bit and the errors seen since the last snapshot, and flips a toggle. The ring
-// side copies the held snapshot when the synchronized toggle changes, and a
-// synchronized copy of the core reset zeroes the copies. Packets pass the
-// station through one ring_clk register, and the one that arrives with hop
-// count zero reads or writes a register here.
+// side copies the held snapshot when the synchronized toggle changes while the
+// synchronized arm flag is high. The arm flag falls at the first core edge of
+// a core reset of any length and rises 16 core cycles after its release, so
+// the ring side sees every core reset through it, zeroes its copies, and
+// copies no snapshot from before the reset. Packets pass the station through
+// one ring_clk register, and the one that arrives with hop count zero reads or
+// writes a register here.
 module atu_ring (
   // Core side
   input  logic        clk,
@@ -41,6 +44,8 @@ module atu_ring (
   logic        publish;
   logic        publish_clk;
   logic        toggle;
+  logic        armed;
+  logic        armed_q;
   logic        illegal_seen;
   logic        age_seen;
   logic [31:0] snap_load;
@@ -53,6 +58,7 @@ module atu_ring (
   // Ring side
   logic        toggle_sync;
   logic        toggle_seen;
+  logic        armed_sync;
   logic        core_running;
   logic        copy;
   logic [31:0] copy_load;
@@ -77,14 +83,42 @@ module atu_ring (
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       publish_timer <= '0;
-      toggle        <= 1'b0;
       illegal_seen  <= 1'b0;
       age_seen      <= 1'b0;
     end else begin
       publish_timer <= publish_timer + 5'd1;
-      toggle        <= toggle ^ publish;
       illegal_seen  <= ~publish & (illegal_seen | illegal_event);
       age_seen      <= ~publish & (age_seen | age_event);
+    end
+  end
+
+  // Arm flag
+  // armed falls at the first edge at which rst_q is low, however short the
+  // reset, and rises when the timer reaches 15 after the release, 16 core
+  // cycles before the first snapshot after it. It stays low for at least 16
+  // core cycles (16.8 ns at the faster grade), more than three ring cycles,
+  // so the ring side always samples it low. armed_q trails it by one edge.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      armed <= 1'b0;
+    end else if (publish_timer == 5'd15) begin
+      armed <= 1'b1;
+    end
+    armed_q <= armed;
+  end
+
+  // Toggle
+  // The toggle flips at every publish edge. A core reset clears it only from
+  // the third edge at which rst_q is low, two core cycles after armed fell,
+  // so a change that the clear makes reaches the ring side after the low arm
+  // flag and is never copied. A reset of one or two edges leaves the toggle
+  // as it was. The clear is there for power-up, where the toggle starts
+  // unknown.
+  always_ff @(posedge clk) begin
+    if (!rst_q && !armed_q) begin
+      toggle <= 1'b0;
+    end else begin
+      toggle <= toggle ^ publish;
     end
   end
 
@@ -119,6 +153,13 @@ module atu_ring (
     .sync_out (toggle_sync)
   );
 
+  atu_sync u_armed_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_q),
+    .async_in (armed),
+    .sync_out (armed_sync)
+  );
+
   atu_sync u_reset_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_q),
@@ -130,14 +171,17 @@ module atu_ring (
     toggle_seen <= toggle_sync;
   end
 
-  // A core reset can flip the toggle back, which would look like a new
-  // snapshot. rst_q falls one core cycle before the toggle is cleared, so the
-  // synchronized reset is already low when that change gets through.
-  assign copy = (toggle_sync != toggle_seen) & core_running;
+  // A change of the toggle copies the snapshot only while the synchronized arm
+  // flag is high. armed falls two core cycles before a core reset can clear
+  // the toggle and rises 16 core cycles before the first snapshot after the
+  // release, so no snapshot taken before a core reset is copied after it.
+  assign copy = (toggle_sync != toggle_seen) & armed_sync;
 
   // Snapshot copies
+  // They read zero from the ring edge after the synchronized arm flag falls
+  // until the first snapshot after the release lands.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst_q || !core_running) begin
+    if (!ring_rst_q || !armed_sync) begin
       copy_load  <= '0;
       copy_store <= '0;
       copy_add   <= '0;
@@ -182,13 +226,17 @@ module atu_ring (
   end
 
   // Register read
+  // core_in_reset reads ~core_running. The counters and idle read zero while
+  // it reads 1, which covers the ring edge at which core_running has fallen
+  // and the copies are not yet cleared.
   always_comb begin
     case (packet_register)
       REG_IDENTITY:    read_value = IDENTITY;
-      REG_STATUS:      read_value = {28'd0, sticky_age, sticky_illegal, copy_idle, ~core_running};
-      REG_LOAD_COUNT:  read_value = copy_load;
-      REG_STORE_COUNT: read_value = copy_store;
-      REG_ADD_COUNT:   read_value = copy_add;
+      REG_STATUS:      read_value = {28'd0, sticky_age, sticky_illegal, copy_idle & core_running,
+                                     ~core_running};
+      REG_LOAD_COUNT:  read_value = copy_load & {32{core_running}};
+      REG_STORE_COUNT: read_value = copy_store & {32{core_running}};
+      REG_ADD_COUNT:   read_value = copy_add & {32{core_running}};
       default:         read_value = '0;
     endcase
   end

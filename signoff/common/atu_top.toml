@@ -64,14 +64,19 @@ from = ["u_ring.toggle"]
 reason = "the snapshot toggle flips once per published snapshot and enters the ring domain through the two-flop synchronizer u_ring.u_toggle_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.armed"]
+reason = "the arm flag falls at the first core edge of a core reset and rises 16 core cycles after the release, and enters the ring domain through the two-flop synchronizer u_ring.u_armed_sync, whose output zeroes the ring-side copies and enables the copy of a snapshot"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_q"]
-reason = "the registered core reset reaches the ring domain only through the two-flop synchronizer u_ring.u_reset_sync, whose output zeroes the ring-side copies"
+reason = "the registered core reset reaches the ring domain only through the two-flop synchronizer u_ring.u_reset_sync, whose output is status bit core_in_reset and masks the counter and idle reads"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.snap_load", "u_ring.snap_store", "u_ring.snap_add", "u_ring.snap_idle", "u_ring.snap_illegal", "u_ring.snap_age"]
-reason = "the snapshot registers load only at the edge that flips the toggle and hold for 32 core cycles, and the ring side copies them when the synchronized toggle changes"
+reason = "the snapshot registers load only at the edge that flips the toggle and hold for 32 core cycles, and the ring side copies them when the synchronized toggle changes while the synchronized arm flag is high"
 
 [[inserted]]
 hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }

@@ -304,7 +304,9 @@ def plan(patch):
     counters = [[patch.register(f"u_arbiter.credits[{CREDIT_BITS * slice + bit}]") for bit in range(CREDIT_BITS)]
                 for slice in range(SLICES)]
 
-    # Each age bit of the accepted slots, whole or in two parts
+    # Each age bit of the accepted slots, whole or in two parts, or else in three parts whose
+    # lanes may overlap (one base netlist kept lanes {2, 3}, {0, 1, 6} and {4, 5, 7} of bit 1
+    # apart)
     ages = []
     for bit in range(AGE_BITS):
         ones = [accepted[lane] & age[lane][bit] for lane in range(LANES)]
@@ -326,7 +328,18 @@ def plan(patch):
             ages.append(patch.gate("OR2", first, second))
             break
         else:
-            raise SystemExit(f"no net or pair of nets of the base carries age_ones[{bit}]")
+            carried = []
+            for subset in range(1, (1 << LANES) - 1):
+                try:
+                    carried.append((subset, patch.find("", any_of(ones[lane] for lane in range(LANES)
+                                                                  if subset >> lane & 1))))
+                except SystemExit:
+                    continue
+            covers = [(a, b, c) for index, a in enumerate(carried) for b in carried[index + 1:]
+                      for c in carried if c[0] > b[0] and a[0] | b[0] | c[0] == (1 << LANES) - 1]
+            if not covers:
+                raise SystemExit(f"no net, pair or triple of nets of the base carries age_ones[{bit}]")
+            ages.append(patch.gate("OR3", *(part[1] for part in covers[0])))
 
     # Port: adds taken, slot loads and instruction starts
     # The adds taken come as two halves, and the gates that load the add flags take both, so

@@ -20,6 +20,7 @@ include flow/proofs.mk
 include tools/unit_bench.mk
 include tools/bench.mk
 include tools/equiv.mk
+include tools/ring_bench.mk
 include model/murphi/model.mk
 
 PYTHON ?= python3
@@ -93,7 +94,7 @@ check-grades-fails:
 	! $(PYTHON) scripts/grade_designs.py --check --designs build/check/grades
 
 ci: model-test check-grades check-grades-fails signoff-function place-slice check-floorplan check-floorplan-fails equiv-slice early \
-	window-unit-bench window-unit-bench-fails
+	window-unit-bench window-unit-bench-fails ring-reset-bench ring-reset-bench-fails
 
 # Every level to GDS, then sign-off of each, slice first, and the project's own checks.
 # Sign-off's verdict is its last line. The ECO revision is built on the base, each

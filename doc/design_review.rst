@@ -110,13 +110,21 @@ again on commit de9c64c with ``eco/credit.patch`` applied. All passed in both.
    * - R8
      - A core reset returned the publish toggle to zero, so after an even
        number of snapshots the ring showed old counters with core-in-reset
-       clear. After a ring reset with the core idle, nothing was published
-       again.
+       clear. A reset too short for the ring clock to sample lets that
+       change copy a snapshot from before the reset. After a ring reset with
+       the core idle, nothing was published again.
      - medium
-     - A synchronized copy of the core reset clears the ring-side snapshot and
-       sets core-in-reset, and the core publishes every 32 cycles, so the
-       counters are fresh within a stated bound after either reset.
-     - core_reset, ring_reset, ring (core reset under ring reads)
+     - An arm flag, low from the first edge of any core reset until 16 core
+       cycles after its release and synchronized into ``ring_clk``, clears the
+       ring-side copies and gates every copy. A core reset clears the toggle
+       only two cycles after the flag falls. core-in-reset has its own
+       synchronizer and masks the counter and idle reads. The core publishes
+       every 32 cycles, so the counters are fresh within a stated bound after
+       either reset.
+     - core_reset, ring_reset, ring (core reset under ring reads), and the
+       ring reset testbench (``make ring-reset-bench``: counters, status,
+       sticky), which fails on the station without the arm flag
+       (``make ring-reset-bench-fails``)
      - passed
    * - R9
      - The credit ECO told a new instruction by a change of age. That

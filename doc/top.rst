@@ -563,6 +563,15 @@ in the port, no collector slot is in use, and every credit counter is back at
 windows. Writes of operations that have left the window can still be in a
 slice pipeline for up to nine cycles after that.
 
+An arm flag tells the ring side whether the snapshots come from a running
+core. It falls at the first edge at which ``rst_q`` is low, however short the
+reset, and rises when the timer reaches 15 after the release, 16 core cycles
+before the first snapshot after it. It is therefore low for at least 16 core
+cycles (16.8 ns at 950 MHz), which every ring clock samples at least three
+times. A core reset clears the toggle only from the third edge at which
+``rst_q`` is low, so a reset of one or two edges leaves the toggle alone. The
+clear is needed at power-up, where the toggle starts unknown.
+
 Crossings
 ---------
 
@@ -576,30 +585,44 @@ Crossings
    * - toggle
      - ``atu_sync``, never reset
      - An edge flop after the synchronizer. A change copies the snapshot
-       while the core is out of reset.
+       while the synchronized arm flag is high.
+   * - arm flag
+     - ``atu_sync``, reset by ``ring_rst_q``
+     - ``armed_sync``. While it is low the copies of the counters and of
+       idle are held at zero and no snapshot is copied.
    * - ``rst_q``
      - ``atu_sync``, reset by ``ring_rst_q``
-     - ``core_running``. While it is low the copies of the counters and of
-       idle read zero, and status bit 0 (``core_in_reset``) reads 1.
+     - ``core_running``. While it is low, status bit 0 (``core_in_reset``)
+       reads 1 and the counter and idle reads return zero.
    * - snapshot (99 bits)
      - held data, no synchronizer
      - copied when the synchronized toggle changes
 
-These are the only synchronizers in the top, and both are ``atu_sync``
+These are the only synchronizers in the top, and all three are ``atu_sync``
 instances. The copy is taken at least two ring edges after the toggle
 changed, and the next change of the snapshot comes 32 core cycles (37.6 ns)
 later, so the held data is stable whenever it is copied.
 
 The toggle synchronizer keeps running through a ring reset. Were it reset,
 the first edge after the release could take a stale toggle for a new one and
-copy a snapshot that is changing. A core reset clears the toggle, which looks
-like a new snapshot to the ring. ``rst_q`` falls one core cycle before the
-toggle is cleared, so the synchronized reset masks that copy.
+copy a snapshot that is changing.
+
+A core reset of three edges or more clears the toggle, which looks like a new
+snapshot to the ring. The arm flag falls two core cycles earlier, and the
+constraints bound both crossings to one core period, so the low flag reaches
+its first stage before the toggle change reaches its own, and that copy is
+never taken. The flag then stays low until 16 core cycles after the release,
+long after any such change has passed. The copies are cleared one ring edge
+after ``armed_sync`` falls, while ``core_in_reset`` reads ``core_running``
+at once, so the counter and idle reads are also masked with ``core_running``.
+Without that mask the first status read that shows ``core_in_reset`` could
+still show the old idle bit.
 
 The sticky flags live on the ring side. A copy sets a flag when its snapshot
 reports the error, a write to ``error_clear`` clears it, and a set wins over a
 clear in the same cycle. A ring reset clears the flags, and a core reset does
-not.
+not. Because no snapshot from before a core reset is copied after it, a
+cleared flag is set again only by the report of a new error.
 
 Freshness
 ---------
@@ -611,15 +634,25 @@ first sample catches the toggle as it changes. From that:
 * A counter value read at any time is at most 2 core cycles + 37.6 + 15 =
   55 ns old, because a counter trails acceptance by two core edges.
 * A sticky flag is set at most 37.6 + 15 = 53 ns after the offending beat's
-  acceptance, except that an error in the last 32 cycles before a core reset
-  is dropped with the core's event flops.
-* After a core reset the first snapshot is published 32 core cycles after
-  the release and lands within 53 ns, well after the synchronized reset has
-  risen (at most 15 ns).
+  acceptance. The exception is an error of a beat accepted less than 37 core
+  cycles before edge R of a core reset, which can be lost. Its event reaches
+  the ring block one edge after acceptance and is published at most 31 edges
+  later. A snapshot published after R+1 has lost it with the event flops,
+  and one published at R-4 to R+1 can meet the falling arm flag, because the
+  toggle change then leads the flag by less than one ring cycle plus the one
+  core period that the crossing delays may differ by. From R-5 down, the lead
+  is at least 5.26 ns at 1.052 ns and the copy is taken.
+* After a core reset the copies read zero from the ring edge after
+  ``armed_sync`` falls. The arm flag rises 16 core cycles after the release,
+  and the first snapshot is published 32 core cycles after the release and
+  lands within 53 ns of it. A reset too short to show in ``core_in_reset``
+  still clears the copies in this way.
 * After a ring reset the copies read zero and ``core_in_reset`` reads 1 until
-  the reset synchronizer has filled, two ring edges after the release.
-  Snapshots keep coming every 37.6 ns, and the first one that lands after
-  that does so within 53 ns of the release.
+  the reset and arm synchronizers have filled, two ring edges after the
+  release. A snapshot that lands before then is not copied, so an error of a
+  beat accepted before the release can be lost. Snapshots keep coming every
+  37.6 ns, and the first one that lands after that does so within 53 ns of
+  the release.
 
 All of these lie inside the 12 ring cycles (60 ns) that "ATU interface"
 gives (section "Snapshots").

@@ -203,7 +203,9 @@ The LSU keeps these rules, and the testbench driver asserts them:
 4. Every active lane of an aligned lane quad (lanes 4q to 4q+3) is in the same
    beat.
 5. ``req_age`` is the issue order of the instruction modulo 64, one higher for
-   each new instruction, and at most 32 instructions are in flight.
+   each new instruction, and at most 32 instructions are in flight, a load
+   instruction until its last return and a store or add instruction until
+   its last beat is accepted.
 6. The slots of one beat may carry different ops.
 
 A beat whose valid slots carry different ages sets the sticky flag
@@ -618,7 +620,10 @@ hop count 1 leaves with hop count 0 and its data unchanged.
      - read 0, writes ignored
 
 Writes to registers 0, 1 and 3 to 5 are ignored. ``idle`` is 1 when no
-request is held in the block and no return is pending. ``illegal_op`` and
+request is held in the block and no return is pending. A request is held
+from its acceptance until it issues from its bank's sort window, and ``idle``
+reads 1 within the 1,000-cycle drain bound after the last acceptance once
+every return is in. ``illegal_op`` and
 ``age_mismatch`` are sticky. They are set by the snapshot that follows the
 offending beat, and cleared only by ``error_clear`` or a ring reset. A core
 reset does not clear them.
@@ -630,13 +635,16 @@ The counters and ``idle`` live on ``clk``. Every 32 core cycles the core takes
 a snapshot of the three counters, ``idle`` and the errors seen since the last
 snapshot, and hands it to the ring side through a synchronizer, so the ring
 never waits on the core. A value read by a packet taken at ring edge t is the
-value of some core edge no more than 12 ring cycles (60 ns) before t. A sticky
+value of some core edge, counting the requests accepted before that edge, no
+more than 12 ring cycles (60 ns) before t. A sticky
 flag is therefore set within that bound of the offending beat's acceptance,
 and counters read that long after the last acceptance are exact.
 
 The resets are the exception. ``core_in_reset`` follows ``rst_n`` through a
-synchronizer and is at most 3 ring cycles late, and a core reset shorter than
-two ring cycles (10 ns) may not show in it at all. After a ring reset it reads
+synchronizer and changes at most 3 ring cycles after edge R or X, and a core
+reset shorter than two ring cycles (10 ns) may not show in it at all. An
+error of a beat accepted less than 37 core cycles before edge R of a core
+reset can be lost. After a ring reset it reads
 1 until that synchronizer has filled, at most 3 ring cycles after the release. While it reads 1, the
 counters and ``idle`` read 0. After the release of either reset they read 0
 until the first snapshot after the release lands, which takes at most the
@@ -677,7 +685,8 @@ Core reset
      - not affected, and the station keeps forwarding
    * - ring registers
      - ``core_in_reset`` is set and cleared as given under Snapshots. The
-       counters restart from zero, and the sticky flags keep their values.
+       counters restart from zero, and a beat accepted at R is not counted.
+       The sticky flags keep their values.
    * - ``scan_out``
      - no function in functional mode
 
@@ -759,10 +768,11 @@ Ring reset
    * - ``ring_out_data``
      - not specified while ``ring_out_valid`` is low
    * - ring registers
-     - reset values from R+1, so the sticky flags are cleared.
-       ``core_in_reset`` and the counters come back as given under
-       Snapshots, and the counters then give the core's running totals,
-       which the ring reset does not restart.
+     - reset values from R+1, so the sticky flags are cleared. An error of
+       a beat accepted before X can be lost. ``core_in_reset`` and the
+       counters come back as given under Snapshots, and the counters then
+       give the core's running totals, which the ring reset does not
+       restart.
    * - ``req_*``, ``ret_*``
      - not affected, traffic goes on
    * - ``scan_out``

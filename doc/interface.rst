@@ -690,9 +690,11 @@ Core reset
    * - ``scan_out``
      - no function in functional mode
 
-Memory keeps its contents, apart from requests in flight. Every request
-accepted at edge R or before may have taken effect or not, but for each word the requests that took effect are the first ones of that word's
-requests in execution order, with a quad group counted as one request. The
+Memory keeps its contents, apart from requests in flight. Every store or add
+accepted more than 202 cycles before R has taken effect. One accepted later,
+up to edge R, may have taken effect or not, but for each word the requests
+that took effect are the first ones of that word's requests in execution
+order, with a quad group counted as one request. The
 testbench reads the words that such requests touched and accepts any value of
 that sequence.
 

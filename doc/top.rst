@@ -679,15 +679,18 @@ resets fan out as timed signals, and each slice gets ``rst_q`` on its
      - loads ``rst_n`` and ``rst_q`` and the release
    * - pending bits, beat order, credit counters, collector head, tail,
        count and waiting flags, ``sreq_valid``, return valid and credit
-       registers, request counters and event flops, publish timer, toggle
+       registers, request counters and event flops, publish timer, arm flag
        and seen flags
      - synchronous reset while ``rst_q`` is low, so they hold their reset
        values after edges R+1 to X
+   * - toggle
+     - cleared while ``rst_q`` is low from the third such edge, R+3, on
    * - slices
      - ``rst_q``
    * - ``ring_out_valid``
      - loads ``ring_rst_n`` and ``ring_rst_q`` and ``ring_in_valid``
-   * - counter and idle copies, sticky flags, the ``rst_q`` synchronizer
+   * - counter and idle copies, sticky flags, the ``rst_q`` and arm flag
+       synchronizers
      - synchronous reset while ``ring_rst_q`` is low
    * - toggle synchronizer and its edge flop
      - none, they follow the toggle through a ring reset
@@ -698,6 +701,20 @@ resets fan out as timed signals, and each slice gets ``rst_q`` on its
 The payload flops carry no reset because nothing reads them before a valid
 bit that does. A request accepted at edge R is lost at edge R+1, which the
 interface allows for requests accepted at R or before.
+
+A store or add reaches memory at most 204 cycles after its acceptance, and it
+still lands at R+1, so one accepted more than 202 cycles before R has always
+taken effect. Nothing overtakes a request for ever: the arbiter sends each
+slice's requests in beat and slot order, and the window issues the oldest
+eligible entry and waits only on older writers of the same word. At most 39
+requests of its bank can be ahead of it (8 in the other beat slot, 7 in lower
+slots of its own beat and 24 credits). The slowest chain on one word
+alternates 20 loads and 19 writers, since a load waits 9 cycles behind a
+writer, which gives 20 x 9 + 19 + 1 = 200 cycles from the issue of the oldest
+writer. That writer issued at least 5 cycles before the acceptance, because
+its credit had to come back first, and the write comes 9 cycles after the
+issue: 200 - 5 + 9 = 204. The credit ECO's wait for four credits only lowers
+the number ahead.
 
 
 Clock gates and scan

@@ -76,7 +76,7 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/place.sha256
 place-top: $(TOP_BUILD)/3_place.def
 
 # Clock trunk, trees below its taps, and the repair after them
-TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(addprefix $(TOP_FLOW)/,outline.tcl clock_trunk.tcl cts.tcl export.tcl)
+TOP_CTS_INPUTS = $(TOP_CONFIG) $(TOP_SDC) $(addprefix $(TOP_FLOW)/,outline.tcl clock_trunk.tcl cts.tcl hold_reference.tcl export.tcl)
 
 $(TOP_BUILD)/cts.sha256: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/place.sha256 $(TOP_CTS_INPUTS) FORCE
 	$(update-stamp)
@@ -90,7 +90,7 @@ $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/cts.sha256
 cts-top: $(TOP_BUILD)/4_cts.def
 
 # Global and detailed routing, with fill cells
-TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(TOP_FLOW)/export.tcl
+TOP_ROUTE_INPUTS = $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,grt_hold.tcl hold_reference.tcl export.tcl)
 
 $(TOP_BUILD)/route.sha256: $(TOP_BUILD)/4_cts.def $(TOP_BUILD)/cts.sha256 $(TOP_ROUTE_INPUTS) FORCE
 	$(update-stamp)

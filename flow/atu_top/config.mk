@@ -85,6 +85,7 @@ export ATU_SDC_FILE           = $(abspath $(SDC_FILE))
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_hold.tcl
 
 # Repair aims 40 ps past the setup target: the credit ECO's gates and flops join the lane
 # inputs' and the grant's paths later and cannot be repaired then.

@@ -30,8 +30,8 @@ sdc = ["constraints/atu_top_shift.sdc"]
 vars = { ATU_CLK_PERIOD_PS = "1052" }
 
 # The revision is the base's routed layout with the patch's cells added. The
-# base's DEF, with the ring station's arm flag, holds 42,597 placed cells of the top's own,
-# not counting taps, fill and the slices, so 1% is 425.
+# base's DEF, with the ring station's arm flag, holds 43,012 placed cells of the top's own,
+# not counting taps, fill and the slices, so 1% is 430.
 [frozen]
 start = "build/atu_top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
@@ -44,4 +44,4 @@ max = 300
 
 [[goal]]
 figure = "cells_moved"
-max = 425
+max = 430

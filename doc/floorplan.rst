@@ -504,8 +504,8 @@ Scan chains
 -----------
 
 Every flop is swapped for its scan twin after the floorplan and keeps its name. After the
-first global placement the chains are stitched again by place. The 4,432 core flops are cut
-into four bands by x, one for each column, and each band into a south and a north half,
+first global placement the chains are stitched again by place. The 4,402 core flops of clk
+are cut into four bands by x, one for each column, and each band into a south and a north half,
 which join the chains of the column's south and north slice. Within its share a chain snakes
 through bands of ten rows.
 
@@ -516,10 +516,11 @@ through bands of ten rows.
    * - Chain
      - Content
    * - 0 to 7
-     - 554 top flops of clk in five runs, with the four chains of slice k between them, so
-       that every slice scan port meets a top flop and ``scan_out[k]`` comes from a flop
+     - 550 top flops of clk (551 in chains 1 and 3) in five runs, with the four chains of
+       slice k between them, so that every slice scan port meets a top flop and
+       ``scan_out[k]`` comes from a flop
    * - 8
-     - the 150 flops of ring_clk
+     - the 152 flops of ring_clk
 
 No chain ends on a flop that takes data from the other clock, such as the first stage of a
 synchronizer.

@@ -263,23 +263,26 @@ gate, so the SRAM clocks run during shift and memory contents are lost. Both
 resets must be held high during shift. A bit reaches ``scan_out[k]`` after as
 many ``scan_in[k]`` edges as chain k has flops:
 
-.. list-table:: Chain lengths (check-scan-top in run release_1_2)
+.. list-table:: Chain lengths (check-scan-top on the layouts of run ring_reset_2)
    :header-rows: 1
    :widths: 20 20 60
 
    * - Chain
      - Flops
      - Made of
-   * - 0 to 7, each
+   * - 0, 2 and 4 to 7, each
      - 3,954
      - 550 of the top's flops and the slice's four chains of 851
-   * - 0, 4 and 5, ECO revision
-     - 3,971, 3,969 and 3,959
+   * - 1 and 3, each
+     - 3,955
+     - 551 of the top's flops and the slice's four chains of 851
+   * - 0, 1, 4, 5 and 6, ECO revision
+     - 3,977, 3,957, 3,963, 3,956 and 3,955
      - as in the base, with the credit change's 37 flops, each put into the
-       chain ahead of its nearest flop of the same clock; these chains then
-       have their outputs inverted against the base's
+       chain ahead of its nearest flop of the same clock; chains 0, 4 and 6
+       then have their outputs inverted against the base's
    * - 8
-     - 150
+     - 152
      - the ring flops
 
 The slice's scan flops (``SDFH``) have only an inverted output, so the data

@@ -61,7 +61,9 @@ chains 0 to 7 are timed on ``clk`` like the lane requests, and chain 8 on ``ring
 synchronizer or in held data that a synchronized toggle qualifies, so it is bounded by one
 core period, ``set_max_delay 1176 -ignore_clock_latency`` at 850 MHz and 1052 at 950 MHz,
 and hold between the two clocks is cut by ``set_false_path -hold``. There are no clock
-groups, so the bound stays checked. The same constraints stand in ``shift``, where the
+groups, so the bound stays checked. The bound also keeps the ring station's arm flag ahead
+of the toggle: the flag falls two core cycles before a core reset can clear the toggle, so
+with both crossing delays inside one core period it reaches its synchronizer first. The same constraints stand in ``shift``, where the
 clocks come from separate tester pins and no scan chain crosses between them, and the
 bound there is the grade's core period too.
 

@@ -839,6 +839,8 @@ A dash means the stage did not measure it.
      - \-
      - +3.3
      - \-
+     - \-
+     - \-
    * - vt_share_1
      - atu_slice
      - a709f92 and bd0a80b (layouts read)
@@ -1049,6 +1051,86 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - \-
+   * - ring_reset_1
+     - atu_top
+     - aa6be13
+     - sign-off, SIGNOFF FAIL on hold at FF (4 endpoints), 142.20 mW, drop 1.244%
+     - +188.6
+     - 0
+     - -4.3
+     - \-
+     - 0
+     - \-
+   * - ring_reset_2
+     - atu_slice
+     - 2eb86a4
+     - sign-off, SIGNOFF PASS, 16.37 mW, drop 0.408%
+     - +184.8
+     - 0
+     - +13.8
+     - \-
+     - 0
+     - \-
+   * - ring_reset_2
+     - atu_slice_950
+     - 2eb86a4
+     - sign-off, SIGNOFF PASS, 18.23 mW, drop 0.456%
+     - +60.8
+     - 0
+     - +13.8
+     - \-
+     - 0
+     - \-
+   * - ring_reset_2
+     - atu_top
+     - 2eb86a4
+     - sign-off, SIGNOFF PASS, 142.30 mW, drop 1.245%
+     - +180.4
+     - 0
+     - +6.8
+     - \-
+     - 0
+     - \-
+   * - ring_reset_2
+     - atu_top_950
+     - 2eb86a4
+     - sign-off, SIGNOFF PASS, 158.54 mW, drop 1.387%
+     - +56.4
+     - 0
+     - +6.8
+     - \-
+     - 0
+     - \-
+   * - ring_reset_2
+     - atu_slice_eco
+     - 2eb86a4
+     - sign-off, SIGNOFF PASS, 17 cells added, 0 moved, 16.37 mW, drop 0.408%
+     - +184.8
+     - 0
+     - +13.9
+     - \-
+     - 0
+     - \-
+   * - ring_reset_2
+     - atu_slice_eco_950
+     - 2eb86a4
+     - sign-off, SIGNOFF PASS, 17 cells added, 0 moved, 18.24 mW, drop 0.456%
+     - +60.8
+     - 0
+     - +13.9
+     - \-
+     - 0
+     - \-
+   * - ring_reset_2
+     - atu_top_eco
+     - 2eb86a4
+     - sign-off, SIGNOFF PASS, 285 cells added, 0 moved, 142.59 mW, drop 1.248%
+     - +151.2
+     - 0
+     - +6.2
+     - \-
+     - 0
+     - \-
 
 Records
 -------
@@ -1094,3 +1176,4 @@ Records
    slice_clock_1
    speed_grade_1
    release_1_3
+   ring_reset_2

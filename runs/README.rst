@@ -1131,6 +1131,16 @@ A dash means the stage did not measure it.
      - \-
      - 0
      - \-
+   * - ring_reset_2
+     - atu_top_eco_950
+     - 2eb86a4
+     - sign-off, SIGNOFF PASS, 285 cells added, 0 moved, 158.87 mW, drop 1.390%
+     - +27.2
+     - 0
+     - +6.2
+     - \-
+     - 0
+     - \-
 
 Records
 -------

@@ -5,7 +5,7 @@ The ring station copied a snapshot from before a core reset after the reset, whe
 reset was too short for the ring clock to sample. Run ring_reset_2 signs off the mended
 station at all eight configurations. It is one ``make signoff SIGNOFF_FLAGS=--record``
 from a clean checkout of commit 2eb86a4 with an empty build folder and home folder, and
-it had not ended when work stopped, so its exit status is not known. ``runs/signoff.csv`` is its record.
+it exited 0 after 161 minutes. ``runs/signoff.csv`` is its record.
 
 .. image:: atu_top_routed_ring_reset_2.png
    :width: 900
@@ -142,14 +142,12 @@ Verdicts
      - 1.248%, 1.081%
      - 96.7% (100%)
    * - atu_top_eco_950
-     - not finished when work stopped
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-
-The configurations marked as not finished were still to run when work stopped.
+     - SIGNOFF PASS, 30 checks
+     - +27.2
+     - +6.2
+     - 158.87 mW
+     - 1.390%, 1.204%
+     - 96.7% (100%)
 
 Drops per rail are the largest of ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``
 against 0.7 V. Each top's power is its own cells plus eight times its own grade's slice
@@ -158,7 +156,7 @@ run. Run ring_reset_1 gave the same slice verdicts and figures as ring_reset_2.
 Own checks
 ----------
 
-Every own check passed on both revisions, run in a working checkout at commit 2eb86a4 with the same layouts (the DEFs of base and ECO top match the clean run's byte for byte), since the clean run's own checks had not ended when work stopped. Flat timing of the top, the
+Every own check passed on both revisions, run in the clean checkout. Flat timing of the top, the
 slices timed from their own cells, read:
 
 .. code-block:: text
@@ -178,7 +176,7 @@ Against release 1.3
 -------------------
 
 * Setup at SS: top +183.3 to +180.4 ps at 850 MHz and +59.3 to +56.4 ps at
-  950 MHz. ECO top +139.1 to +151.2 ps and +15.1 to not run ps.
+  950 MHz. ECO top +139.1 to +151.2 ps and +15.1 to +27.2 ps.
 * Hold at FF: top +4.2 to +6.8 ps, ECO top +4.0 to +6.2 ps, flat +4.2 to +4.7 ps
   (ECO flat +2.4 to +4.3 ps), with the inputs' hold repaired again on the global routes.
 * Power at 850 MHz: top 142.66 to 142.30 mW, and at 950 MHz 158.95 to

@@ -655,9 +655,9 @@ Resets
 ======
 
 Either reset can be asserted alone, in the middle of traffic, for one edge or
-more. Below, R is the first edge at which the reset input is seen low and X is
-the first edge at which it is seen high again, both counted on the reset's own
-clock.
+more. The first core reset after power-up lasts at least three edges. Below, R
+is the first edge at which the reset input is seen low and X is the first edge
+at which it is seen high again, both counted on the reset's own clock.
 
 Core reset
 ----------

@@ -570,7 +570,9 @@ before the first snapshot after it. It is therefore low for at least 16 core
 cycles (16.8 ns at 950 MHz), which every ring clock samples at least three
 times. A core reset clears the toggle only from the third edge at which
 ``rst_q`` is low, so a reset of one or two edges leaves the toggle alone. The
-clear is needed at power-up, where the toggle starts unknown.
+clear is needed at power-up, where the toggle starts unknown; this is why "ATU
+interface" (section "Resets") sets a minimum length for the first core reset
+after power-up.
 
 Crossings
 ---------
